@@ -1,0 +1,782 @@
+========================
+Entresol-IGR design plan
+========================
+
+Entresol-IGR is the capture ingress of the storage protocol analyzer. It takes four tapped
+64GFC lanes from the PHY, decodes RS(544,514), recovers the 64b/66b stream, frames and checks
+every Fibre Channel frame, tags it with its exchange, and merges the four lanes into one stream of
+timestamped records on a 256-bit host link. The ASIC carries two instances, one for each
+direction of the four tapped ports. The block is closed on ASAP7 at 1.45 GHz and then receives one
+functional ECO.
+
+The design has two levels. The lane partition ``igr_lane`` is hardened once and placed four times
+as ``u_lane0`` to ``u_lane3``, west to east. The top level ``igr_top`` holds the merge, the exchange
+tagger, the trigger sequencer, the configuration path and the host output FIFO. What you see at
+the ports and registers is specified in the Entresol-IGR interface specification. The targets
+come from the Entresol-IGR partition hand-off sheet, which holds where this plan disagrees with it.
+
+Levels and units
+================
+
+The lane works on one PHY word of 40 bits (four 10-bit symbols) in each cycle that ``rx_valid``
+is high. The PHY guarantees at most one invalid cycle in any 136 consecutive cycles, which covers
+the rate difference between the 1.445 GHz word rate and the 1.45 GHz core clock.
+
+.. list-table:: Lane units (cell counts are estimates until the first synthesis)
+   :header-rows: 1
+   :widths: 16 62 12
+
+   * - unit
+     - function
+     - cells
+   * - ``lane_lock``
+     - codeword lock on valid words, hunting and locked states
+     - 1,000
+   * - ``fec_syndrome``
+     - 30 syndromes, four symbols a cycle
+     - 4,000
+   * - ``fec_ribm``
+     - reformulated inversionless Berlekamp-Massey array, 46 cells, 30 iterations
+     - 18,000
+   * - ``fec_chien``
+     - Chien search, four positions a cycle
+     - 5,000
+   * - ``fec_forney``
+     - Forney error values, four inversions a cycle, correction
+     - 6,000
+   * - ``fec_buffer``
+     - fixed delay line on two 1R1W 128x64 macros
+     - 1,000
+   * - ``lane_xcode``
+     - descramble, 257b to four 64b/66b blocks, block timestamps
+     - 3,000
+   * - ``lane_framer``
+     - ordered sets, SOF and EOF, CRC-32 check, maximum frame length
+     - 4,000
+   * - ``lane_match``
+     - ``MATCH_TERMS`` terms of 256-bit value and mask over the first 32 bytes
+     - 32,000 at 14
+   * - ``lane_capture``
+     - lane filter, line-pointer queue, descriptors, capture window on four 256x64 macros
+     - 3,000
+   * - ``lane_regs``
+     - ring station, configuration and status registers, counters
+     - 2,000
+
+The lane totals about 79,000 cells at 14 terms against the planned 76,000. One term costs about
+2,300 cells (512 configuration flops, the compare and its reduction), so the lane loses about a
+third of its cells at 3 terms while its throughput stays the same. ``MATCH_TERMS`` in the lane
+package is set from the first synthesis to the value that comes nearest 76,000, within 3 to 15.
+It is never overridden at an instance.
+
+.. list-table:: Top units (estimates)
+   :header-rows: 1
+   :widths: 16 62 12
+
+   * - unit
+     - function
+     - cells
+   * - ``top_cfg``
+     - inbound crossing FIFO of flops, packet decode, ring master, read responses
+     - 3,000
+   * - ``top_merge``
+     - five-source merge by timestamp, line pull from the lanes
+     - 6,000
+   * - ``top_xtag``
+     - exchange table on two single-port 256x256 macros, forwarding, scrubber, clear
+     - 6,000
+   * - ``top_trigger``
+     - four-state trigger sequencer, ``trig_in`` and ``trig_out``
+     - 2,000
+   * - ``top_record``
+     - record builder, null words, host FIFO writer
+     - 4,000
+   * - ``top_hostfifo``
+     - two-clock FIFO on four 128x64 macros with Gray pointers, abort completion
+     - 2,000
+   * - reset and clock wrappers
+     - reset synchronizers, reset pipeline registers to the lanes
+     - 500
+
+The top totals about 23,500 cells of its own against 26,000 planned. The sign-off command fits
+about 110,000 synthesized cells in one level on ASAP7, so each level is run whole.
+
+Data flow
+=========
+
+In the lane, data flows from the south edge to the north edge. ``lane_lock`` counts valid words
+modulo 136 and marks the first word of each codeword. The FEC decodes each codeword in a fixed
+delay. ``lane_xcode`` gathers the 5,140 message bits of each codeword into twenty 257b blocks,
+descrambles them and turns each into four 66b blocks, each carrying the input cycle of its first
+bit. ``lane_framer`` finds SOF, data and terminate blocks, counts ordered sets, checks the CRC
+and closes frames. ``lane_match`` compares the first 32 bytes of each frame against the terms,
+and ``lane_capture`` stores the frame lines in the capture window and offers them to the top.
+
+At the top, ``top_merge`` pulls frames from the four lanes in timestamp order together with
+``trig_in`` events. ``top_xtag`` looks up each frame's exchange, ``top_trigger`` decides whether
+it is captured, and ``top_record`` packs the records into 256-bit beats for the host FIFO.
+Configuration packets arrive on ``hin_data``, cross to ``clk_core`` and travel on the register
+ring (top station, then ``u_lane0`` to ``u_lane3``, then back). Read responses join the record
+stream.
+
+FEC fixed-delay pipeline
+========================
+
+Every PHY word slot, valid or not, leaves ``fec_buffer`` exactly ``FEC_DELAY`` = 176 cycles after
+it entered ``fec_syndrome``. Because the delay is constant, the lane derives each block's input
+cycle from the current count, and the correction values must be ready when the first word of a
+codeword leaves the buffer.
+
+.. list-table:: FEC latency, first symbol in to first corrected symbol out
+   :header-rows: 1
+   :widths: 70 15
+
+   * - step
+     - cycles
+   * - 136 words, one allowed gap, final syndrome register
+     - 138
+   * - array load and 30 iterations, one a cycle
+     - 31
+   * - degree check and Chien and Forney start
+     - 1
+   * - Chien, Forney and correction to the first corrected word
+     - 5
+   * - output register
+     - 1
+   * - D_fec
+     - 176
+   * - limit from the hand-off sheet
+     - 181
+
+You have 5 cycles of margin. An iteration that takes two cycles adds 30 cycles and gives 206,
+which misses the limit. The array must therefore close one iteration per cycle at the slow corner
+(SS, 0.63 V, 100 C) in 689.6 ps less 21 ps of setup uncertainty. An array cell is two GF(2^10)
+multiplies, their sum and the load mux.
+
+Each lane has a latency monitor. It counts the cycles from a codeword's first valid word into
+``fec_syndrome`` to its first corrected word out, and holds the last and largest values in
+``FEC_LATENCY``. The sustained bench run reads them in-band and prints ``FIGURE
+fec_latency_cycles N``, which must be 176. The bench also checks every record's timestamp
+against the cycle in which it drove that frame's SOF, which only holds if the whole lane pipeline
+keeps its specified latency.
+
+RiBM fan-out plan
+-----------------
+
+The discrepancy, gamma and update select of each iteration drive all 46 cells. The RTL keeps a
+register copy of each for every group of at most eight cells (six groups) and derives the select
+from the local copy, so no net fans out to more than eight cells inside one cycle. The copies are
+named ``*_copy*``, and the synthesis script keeps them from being merged. The array is placed as
+one compact region in the south half of the lane, with free room beside it for the ECO.
+
+Marking rules
+-------------
+
+A codeword is the first word that the lock marks plus the next 135 valid words. It is marked when
+its words span more than 137 cycles (more than one invalid cycle inside), when the Berlekamp-Massey
+length L exceeds 15, or when the locator degree differs from L. All three are known before the
+first word leaves, so a marked codeword is passed uncorrected, every 66b block of its 257b blocks
+gets sync header 00, and it is counted as uncorrectable. A codeword with zero syndromes is clean.
+
+A Chien root count below L is only known at the end of the sweep, after the words have left.
+That codeword is counted as a root miss (uncorrectable), its symbols leave corrected as far as
+found, and the frame CRC catches the damage. Holding a codeword until its sweep ends would cost
+136 cycles and break the latency limit. Valid words outside any codeword (while hunting) pass
+uncorrected and marked.
+
+Codeword lock
+-------------
+
+The lock hunts by slipping one valid word on each failure of a codeword decoded with the current
+alignment, and locks after three consecutive good codewords. Once locked, it slips and goes back
+to hunting only after three consecutive true decode failures (a mark by the length or degree
+rule, a mark by the gap rule, or a root miss). One uncorrectable codeword therefore never costs
+a locked lane its alignment. The ECO's threshold mark is never a lock failure. Sixteen
+consecutive invalid input cycles also end the lock, which aborts an open frame and lets the
+watermark follow the counter again.
+
+Timestamps
+==========
+
+Every station (the top's core logic and each lane) counts ``clk_core`` cycles in a 48-bit counter.
+Let E_1 be the first ``clk_core`` edge at which the top samples ``rst_core_n`` high. In the cycle
+between E_k and E_k+1 every counter that is out of reset reads k - 2 modulo 2^48. The top's logic
+first updates at E_3 and resets its counter to 0. The lanes leave reset one cycle later and reset
+theirs to 1. A word driven on ``rx_data`` in the cycle between E_k and E_k+1 has timestamp k - 2,
+which is the count during the cycle in which the word is at the pins.
+
+A frame's timestamp is the input cycle of the word holding the first bit of its SOF block, so it
+is exact wherever the SOF falls in a 257b block and at every word phase. Each 66b block leaving
+``lane_xcode`` carries the input cycle of its first carried bit. The lane derives it from the
+delay line (the current count less ``FEC_DELAY`` and the fixed input stages, plus the word index
+of the bit and the invalid cycles before it), and the framer stamps the SOF from it.
+
+The count wraps after 2^48 cycles, about 54 hours. Every compare of two timestamps (merge, trigger,
+ages) takes A as older than B when the 48-bit difference A - B has its top bit set. This is exact
+because live timestamps lie within a few thousand cycles of each other. A timestamp preset sets
+all counters to a chosen value P with P[15:0] = 0, so that the wrap can be tested in simulation.
+The top sets its counter to read P in the cycle after it launches the preset flit, and each lane
+loads the matching value as the flit passes, so all counts still agree. Use it only with capture
+disabled on every lane and no record outstanding. Frames in flight at a preset can carry either
+count and can be held until the count reaches them.
+
+Watermark and merge
+===================
+
+Each lane publishes ``cap_watermark``, the oldest timestamp that it may still deliver. It is the
+oldest of the head frame's timestamp, the SOF timestamp of a frame open in the framer, and the
+current count less ``LANE_SOF_LATENCY``, the lane's largest delay from ``rx_data`` to the framer's
+SOF decision. A frame that the lane ignores because capture is disabled does not hold it.
+
+``trig_in`` events join the merge as a fifth source, after lane 3 in source order. The merge
+sends the head frame (T, source a) once, for every other source b, T is older than b's watermark,
+or T equals it and a comes before b. Among eligible heads the oldest goes first, with ties in
+source order. The trigger sequencer then sees events in timestamp order.
+
+A lane whose ``rx_valid`` stops in mid-frame would hold its watermark at that frame's SOF and block
+the other lanes. Sixteen invalid cycles end the lock, the loss-of-lock flag travels through the
+fixed delay with its slot, and the framer aborts the frame, so the watermark follows the counter
+again within 16 + ``LANE_SOF_LATENCY`` cycles.
+
+Capture window and line-pointer queue
+=====================================
+
+The capture window is four single-port 256x64 macros used as one RAM of 256 lines of 256 bits.
+The lane gathers four 64-bit words into a line and writes the whole line at once, and every frame
+starts on a new line. The first two words of a frame's first line are reserved for its 16-byte
+descriptor, which is written at EOF through the enables of macros 0 and 1. In a frame body a line
+write takes at most one cycle in four. Capture writes take priority over reads, and the lane reads
+up to two lines ahead into its output stage in cycles without a write, so a short frame leaves at
+one line per cycle. No line is offered before the frame's descriptor is written.
+
+Only a queue of line pointers, one entry per frame, is kept in flops. A frame that the filter
+rejects, or that finds no free line or no free entry, is dropped whole, its lines are freed and it
+is counted.
+
+The queue depth follows from the merge. The line carries frames whose bytes are a multiple of 4 and
+at least three control blocks (24 bytes, the six-word Fibre Channel minimum) between a terminate
+and the next SOF. A 66b block takes 136/80 = 1.7 cycles. The smallest frame (28 bytes, header and
+CRC) is an SOF block, three data blocks, a T4 block and three idles, 8 blocks or 13.6 cycles.
+
+The worst case is three lanes that receive 2,140-byte frames with aligned SOFs at time T while
+the fourth lane receives minimum frames. No frame of the fourth lane that starts after T can leave
+before all three large frames have been sent.
+
+.. list-table:: Queue depth, three aligned large frames and one lane of minimum frames
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - 2,140 bytes
+     - 2,176 bytes
+   * - open time, SOF to end (269 or 273 blocks at 1.7 cycles)
+     - 457
+     - 464
+   * - lines per frame, ceil((16 + L) / 32)
+     - 68
+     - 69
+   * - drain of three frames at 3 lines per 4 cycles (write conflicts)
+     - 272
+     - 276
+   * - merge and descriptor allowance
+     - 8
+     - 8
+   * - wait of the fourth lane's frames, cycles
+     - 737
+     - 748
+   * - frames of the fourth lane started meanwhile, ceil(wait / 13.6)
+     - 55
+     - 55
+   * - entries in use, one more for the frame open at that moment
+     - 56
+     - 56
+   * - queue depth
+     - 64
+     - 64
+
+The 64 entries leave 8 spare. The 48 entries of the first plan cover only 653 cycles and
+overflow. The fourth lane's frames take two lines each, 114 of its 256 lines, and each large-frame
+lane holds its 69-line frame plus about 42 lines of the next one.
+
+Exchange table
+==============
+
+The exchange table holds 512 sets of three ways, one 256-bit row per set, split over the two macros
+by the set's low bit. A way holds a valid bit, the 66-bit key and an 18-bit age. The key is the
+lane, S_ID, D_ID and OX_ID, with S_ID and D_ID swapped for responder frames, so that the key names
+an exchange the same way whichever side sent the frame. The lane is in the key and the hash because
+Fibre Channel addresses are only unique within one fabric. The tag is the set and the way, 11 bits.
+
+Each frame of 18 bytes or more that reaches the top is looked up in merge order. A lookup reads the
+row, compares the three ways and writes back an age update, an allocation or a close. A later
+access to a set whose write is still in the pipeline takes the row from the pipeline, not from the
+macro, so back-to-back frames to one set give the result of serial execution. A miss takes the
+lowest invalid way. If the set is full it replaces the way idle for longest, because an instance
+sees only one direction and many exchanges close where it cannot see them. A scrubber frees ways
+idle past ``AGE_LIMIT``. Its steps are slots of the same lookup pipeline with the same forwarding,
+and they enter in cycles in which no lookup enters. After a core reset the table is cleared in 256
+cycles, and frames wait in the capture windows meanwhile.
+
+Trigger sequencer
+=================
+
+The sequencer has states STAGE0, STAGE1, STAGE2 and TRIGGERED. While armed in a state s below 3,
+an event that matches the condition of stage s advances s by one. A condition matches a frame by
+lane and term hits, or a ``trig_in`` event, or any event. Entering TRIGGERED gives a one-cycle
+pulse on ``trig_out`` and a trigger record. In capture mode 0 every frame is captured, in mode 1
+only frames evaluated in TRIGGERED. With stop set, capture ends after ``POST_COUNT`` frames
+captured in TRIGGERED, until the sequencer is armed again. Frames not captured are pulled from the
+lanes and discarded. The exact rules are in the interface specification, section Trigger
+sequencer.
+
+Records and rates
+=================
+
+Records are packed back to back on the host link in 64-bit words, four to a beat, and a record
+is never cut. A frame record is its two-word descriptor followed by the frame bytes in
+ceil(L / 8) words. When a beat is partly filled at a record boundary and no record word has
+come for 4 core cycles, the record builder fills it with null words, so a record before a quiet
+period is not held back. Null words only use beats that the link would otherwise leave idle,
+because each one follows at least 4 core cycles (3.3 host cycles) without data.
+
+A frame of L = 8n + 4r bytes (r is 0 or 1) takes n + 5 blocks on the line (SOF, n data blocks,
+a terminate that holds the last 4 bytes when r = 1, and three idles) and n + 2 + r words on the
+host link. A record is therefore at least two words shorter than the frame's span on the line for
+every length, and with a single idle block between frames it would still be no longer. The ratio
+(n + 2 + r) / (n + 5) grows with n, so its worst case is the longest frame with r = 1. The host
+link then never
+carries more than the lanes' frame data, 54.4 Gb/s a lane and 217.6 Gb/s in all, against 256
+bits at 1.2 GHz, 307.2 Gb/s. A frame needs ceil((n + 2 + r) / 4) capture lines.
+
+.. list-table:: Rates over frame length, four lanes of back-to-back frames
+   :header-rows: 1
+   :widths: 12 10 10 10 12 14 12 16
+
+   * - L bytes
+     - span blocks
+     - span cycles
+     - record words
+     - record / span
+     - host link Gb/s
+     - lines
+     - line reads a cycle
+   * - 28
+     - 8
+     - 13.6
+     - 6
+     - 0.75
+     - 163
+     - 2
+     - 0.59
+   * - 36
+     - 9
+     - 15.3
+     - 7
+     - 0.78
+     - 169
+     - 2
+     - 0.52
+   * - 52
+     - 11
+     - 18.7
+     - 9
+     - 0.82
+     - 178
+     - 3
+     - 0.71
+   * - 84
+     - 15
+     - 25.5
+     - 13
+     - 0.87
+     - 189
+     - 4
+     - 0.73
+   * - 148
+     - 23
+     - 39.1
+     - 21
+     - 0.91
+     - 199
+     - 6
+     - 0.75
+   * - 2,140
+     - 272
+     - 462.4
+     - 270
+     - 0.993
+     - 216
+     - 68
+     - 0.78
+   * - 2,164
+     - 275
+     - 467.5
+     - 273
+     - 0.993
+     - 216
+     - 69
+     - 0.78
+   * - 2,172
+     - 276
+     - 469.2
+     - 274
+     - 0.993
+     - 216
+     - 69
+     - 0.78
+   * - 2,176, closed at the limit
+     - 277 or more
+     - 470.9 or more
+     - 274
+     - 0.989 or less
+     - 215
+     - 69
+     - 0.78
+
+The host link column is the record rate, (record / span) x 217.6 Gb/s. Its worst case over every
+length from 28 to 2,176 bytes is 2,172 bytes at 216.0 Gb/s, 70% of the link. The last column
+counts the first two lines of a frame at one per cycle and later lines at three in four cycles,
+which is the worst case of write conflicts, so it is 4 (min(l, 2) + 4 (l - 2) / 3) / (1.7 (n + 5))
+for l lines with l at least 2. Its worst case is 0.78 lines a cycle at the largest
+frames, and 0.86 for 52-byte frames if no line were read ahead, against one line a cycle. Frames
+shorter than 28 bytes are malformed. They can exceed these figures on all four lanes at once,
+in which case frames are dropped and counted but never cut.
+
+.. list-table:: Other rates
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - path
+     - need
+     - capacity
+   * - lane input
+     - 136 valid cycles a codeword
+     - one word a cycle
+   * - capture window writes
+     - one line in four cycles in a frame body, one descriptor a frame
+     - one access a cycle
+   * - exchange table
+     - 4 / 13.6 = 0.29 frames a cycle, read and write each, 0.59 accesses, all on one macro at
+       worst, plus a scrubber slot every 64 cycles
+     - one access a cycle per macro
+   * - host FIFO write side
+     - at most 3.3 words a core cycle drained
+     - one beat of four words a core cycle
+
+The cycle-level figures (codeword cycles, loss, host link use) come from the sustained bench run
+and the run at the worst frame length. The run prints ``FIGURE codeword_cycles N``, which must be
+136 or less.
+
+Configuration path
+==================
+
+A 64-bit packet arrives on ``hin_data``, crosses to ``clk_core`` in a small flop FIFO and becomes
+one flit on the register ring. Stations are addressed by hop count, so the four partitions are
+identical and need no strap pins. Each lane station takes exactly 2 cycles from ``ring_in`` to
+``ring_out``. The top keeps at most one flit on the ring and waits for it to return, so packets
+execute in arrival order and each read returns its response in request order.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - clock
+     - period
+     - mode
+     - use
+   * - ``clk_core``
+     - 689.6 ps
+     - func
+     - 1.45 GHz, the 57.8 Gb/s line over 40 bits. Uncertainty 21 ps setup, 8 ps hold.
+   * - ``clk_host``
+     - 833.3 ps
+     - func
+     - 1.2 GHz, asynchronous to ``clk_core``. Uncertainty 25 ps setup, 8 ps hold.
+   * - both
+     - 10 ns
+     - shift
+     - scan shift at 100 MHz, ``scan_en`` high, ``test_mode`` high
+
+The only crossings are the inbound flop FIFO, the host output FIFO with Gray pointers, and the
+reset synchronizers. Their timing exceptions are kept to the pointer and data paths of those
+FIFOs, each with a written reason in the constraints. Clock gates are ICG cells behind the
+``clock_gate`` wrapper with their test enable on ``scan_en``.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_host_n`` are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain. Flops use synchronous reset, because no ASAP7
+scan flop has an asynchronous one. Only the synchronizers are asynchronous, and they are not
+scanned. ``test_mode`` holds the synchronized resets released. The top releases each lane through
+one pipeline register at the partition, so all four lanes leave reset in the same cycle, one cycle
+after the top's core logic. The lane uses that register's output directly and does not register
+its reset again.
+
+A core reset alone resets the top's core logic and all four lanes. Configuration returns to its
+reset values (capture disabled), counters clear, the windows and queues empty, the lanes hunt,
+the trigger is disarmed, the timestamp origin restarts and the exchange table is cleared after
+release. Both FIFOs are held empty, so packets not yet executed are lost. If the host side was in
+mid-record, it completes that record with zero words from the length in its first word and then
+sends an abort record, so you discard the record just before it. The macros' stale contents need
+no clearing because the lane ignores the FEC delay line's output for ``FEC_DELAY`` cycles after
+release, and the other macros are used only through their pointers.
+
+A host reset alone resets the host side and holds both FIFOs empty. The core side discards the rest
+of the record it was writing and writes nothing until both sides are out of reset. Configuration,
+counters, timestamps, lock, table and trigger keep their state. Frames keep arriving into the
+windows and are dropped and counted if there is no room. The first beat after the reset starts
+with a record.
+
+Each reset pin must stay low for at least 24 ns with both clocks running. The need is derived
+from what the reset must clear.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - what must be cleared
+     - ``rst_core_n``
+     - ``rst_host_n``
+   * - own synchronizer output falls at once, first full edge resets the flops
+     - 2 core
+     - 2 host
+   * - lane pipeline register
+     - 1 core
+     -
+   * - other side's FIFO half sees the reset through its own synchronizer
+     - 2 host
+     - 2 core
+   * - Gray pointers cross both two-flop synchronizers, with one edge for phase
+     - 3 host
+     - 3 core
+   * - longest chain, own steps then the crossing (the other rows overlap it)
+     - 4.6 ns
+     - 3.7 ns
+   * - minimum length
+     - 24 ns
+     - 24 ns
+
+The 24 ns cover at least 16 cycles of each clock (13.3 ns of ``clk_host`` and 11.0 ns of
+``clk_core``) and about five times the need. ``hin_ready`` rises within 8 ``clk_host`` cycles
+after the later reset pin rises, and a packet offered in that first cycle is executed normally.
+
+Scan
+====
+
+Scan is full, on SDFH flops, which only have QN, so the chains invert. The lane has eight chains
+of about 1,500 flops each (12,000 scan flops, estimated). At the top, core chain i (i = 0 to 7)
+runs through the top's own core flops and then through chain i of ``u_lane0`` to ``u_lane3``.
+Chain 8 holds the ``clk_host`` flops. ``scan_out`` is tied low in the RTL, and the flow stitches
+the chains by location after a first global placement. A shift simulation through every chain
+checks them. The chain lengths come from the scan-insertion run.
+
+Clock tree
+==========
+
+``clk_core`` enters at the south-west corner, where the PHY's clock divider sits. The top's tree
+runs north along the west margin into the north strip and then east along the strip's south rows,
+with one tap per partition at the clock pin in the centre of its north edge. The east partition is
+the block's full width from the pin (about 750 um of trunk), and the west taps are delayed to match
+it. ``clk_host`` serves only the host logic in the north centre.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - budget
+   * - insertion from the corner pin to any flop
+     - 650 ps
+   * - insertion inside the partition, from its clock port
+     - 380 ps
+   * - top trunk, corner pin to the farthest partition pin
+     - 270 ps
+   * - skew within a partition
+     - 60 ps
+   * - skew across the block
+     - 120 ps
+
+Port budgets count from the mean clock arrival at the block's registers, which is where the block's
+tree is balanced with the PHY's tree and with the other instance. The insertion and skew figures
+come from the clock-tree run of each level.
+
+Floorplan
+=========
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - level
+     - size
+     - contents
+   * - lane
+     - 151 x 151 um
+     - 10,800 um2 of cells and 3,370 um2 of macros at 62%
+   * - top
+     - 650 x 260 um
+     - four partitions in a row 5 um above the south edge with 12 um channels, north strip 92 um
+       high
+
+The lane's cells are 12,000 scan flops at 0.36 um2 (4,320 um2) and 64,000 other cells at about
+0.10 um2 (6,400 um2), about 10,800 um2. Its macros are four 256x64 of 16.72 x 42.0 um (2,809 um2)
+and two 128x64 of 8.36 x 33.6 um (562 um2). At 62% the outline is (10,800 + 3,370) / 0.62 =
+22,850 um2, a square of 151 um. The outline is fixed at RTL freeze.
+
+The top is 5 + 4 x 151 + 3 x 12 + 5 = 650 um wide and 5 + 151 + 12 + 92 = 260 um high, 5:2. The
+north strip is 92 um so that an 84 um high 256x256 macro fits with its halos.
+
+Lane macros
+-----------
+
+The two FEC buffer macros sit stacked on the south edge about 25 um in from the west edge, pins
+facing east toward the syndrome and Forney logic (MY). They stay out of the west column, where
+their 67.2 um would add to the capture pair's 84 um and exceed the 151 um outline. The capture
+macros sit in two stacked pairs at the north-west and north-east corners. The west pair is
+mirrored (MY) and the east pair is in R0, so every pin faces the centre. The syndrome, array,
+Chien and Forney logic fills the south half, the transcode and framer the middle, and the match
+bank the north centre between the capture pairs. This keeps the 256-bit header bus into the match
+terms away from the Chien register update, and the capture output short to the north pins.
+
+Top macros
+----------
+
+The four host FIFO macros sit at the north edge centre beside the host pins. The two exchange table
+macros sit beside the tagger in the centre of the strip. The merge sits above the partitions'
+capture pins, and the trigger logic at the east end beside the trigger pins. Every macro keeps the
+R0 or MY orientation class, so its M4 pins stay reachable.
+
+Pins
+----
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - level
+     - pins
+     - edge
+   * - top
+     - ``rx_data``, ``rx_valid``
+     - south, each lane's slice over its partition
+   * - top
+     - ``hin_*``, ``hout_*``, ``clk_host``, ``rst_host_n``
+     - north, centre
+   * - top
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north, west end
+   * - top
+     - ``trig_in``, ``trig_out``
+     - east
+   * - top
+     - ``clk_core``, ``rst_core_n``
+     - south-west corner
+   * - lane
+     - ``rx_data``, ``rx_valid``
+     - south
+   * - lane
+     - ``ring_in_*``, ``ring_out_*``
+     - north, west and east ends
+   * - lane
+     - ``cap_*``, ``clk_core``, ``rst_core_n``, scan
+     - north, centre
+
+Pins on the north and south edges are on M5, pins on the east edge on M6.
+
+Routing layers
+--------------
+
+The partition routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+======================
+
+The partition's grid has M1 and M2 rails under the cell rows and M5 and M6 straps, and its M6
+straps are its supply pins. The top has its own rails and straps in the strip and channels, and
+adds M8 and M9 straps over the whole block. Its drop is judged from a bump array on M9.
+
+The hand-off sheet allows 3% static drop per rail, 18.9 mV at 0.63 V. Because the drops of the
+levels add, it is split as 1% (6.3 mV) inside the partition and 2% (12.6 mV) at the top. Macro
+power is 3 mW for each 256x64 and 128x64 and 9 mW for each 256x256.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - level
+     - macros
+     - logic
+     - total
+   * - lane, each
+     - 18 mW
+     - 27 mW
+     - 45 mW
+   * - top
+     - 30 mW
+     - 10 mW
+     - 40 mW
+   * - block
+     - 102 mW
+     - 118 mW
+     - 220 mW
+
+The block's 220 mW over 0.169 mm2 is about 1.3 W/mm2. The logic figures are estimates. The macro
+figures rest on the macros' typical-only models and are estimates as well. At the top each lane
+draws its own run's power. The drops come from the IR runs of each level.
+
+Vt rule
+=======
+
+At most 25% of the cells may be SLVT. Synthesis starts from RVT and LVT cells and uses SLVT only
+where the slow corner needs it, mainly on the locator array and the Chien update. The count is
+measured on the final netlist by the project's own script.
+
+Functional ECO
+==============
+
+After netlist freeze the lane receives degree-threshold marking. A codeword whose locator degree
+exceeds the 4-bit ``DEG_THRESHOLD`` (reset value 15, which turns it off) skips its correction, gets
+its sync headers corrupted and is counted as uncorrectable, exactly like the existing marks. The
+threshold mark is never a lock failure. The change adds a 4-bit register at the reserved lane
+address, a compare of L against it and an OR into the existing mark signal beside ``fec_ribm``,
+about 60 gates and 4 flops. ``LANE_ID_REV`` reads 0x1A4E_0002 in the ECO revision.
+
+The base revision goes without it because the customer's conformance group has not yet approved
+the behavior. Its reserved address reads 15 and ignores writes, so a driver that writes back what
+it read leaves the marking off in either revision.
+
+The ECO is a patch in eco/ that make applies to a copy of the frozen RTL, and a script on the
+routed lane database. Macros, power grid, clock tree and pins stay frozen. At most 400 cells are
+added or moved, and the new flops join existing clock leaves and scan chains in the free room
+beside the array. The ECO netlist is proved equal to the patched RTL, and the lane and the top are
+signed off again with the new lane views. Both revisions are delivered.
+
+Risks
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - risk
+     - plan
+   * - the locator iteration fans out to 46 cells
+     - register copies per group of eight cells, array placed as one compact region
+   * - FEC latency
+     - fixed delay of 176 against 181, measured by the latency monitor and the timestamp check
+   * - header bus and Chien update in one region
+     - match bank in the north centre, Chien in the south half
+   * - east partition the full width from the clock pin
+     - top trunk along the strip, 270 ps to the farthest partition pin
+   * - cell count
+     - counted at the first synthesis, ``MATCH_TERMS`` set then
+   * - macro timing and power
+     - rest on typical-only models, so macro paths keep margin at the slow corner
+
+No synthesis, layout or bench run has been made for this plan. Cell counts, areas and powers
+above are estimates. Slack, insertion delay, skew, IR drop, the Vt mix, chain lengths and the bench
+figures will come from their runs, which are recorded in runs/.
