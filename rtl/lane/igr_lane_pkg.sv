@@ -2,7 +2,7 @@
 package igr_lane_pkg;
 
   // Match bank size, set from trial synthesis within 3 to 15
-  localparam int MATCH_TERMS = 14;
+  localparam int MATCH_TERMS = 13;
 
   // RS(544,514) codeword on 40-bit words
   localparam int SYMBOL_BITS = 10;
