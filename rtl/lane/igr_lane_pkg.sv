@@ -2,7 +2,7 @@
 package igr_lane_pkg;
 
   // Match bank size, set from trial synthesis within 3 to 15
-  localparam int MATCH_TERMS = 13;
+  localparam int MATCH_TERMS = 14;
 
   // RS(544,514) codeword on 40-bit words
   localparam int SYMBOL_BITS = 10;
@@ -26,6 +26,9 @@ package igr_lane_pkg;
 
   // Timestamps
   localparam int TS_BITS = 48;
+
+  // Largest delay from a word at rx_data to the framer's start decision on it
+  localparam int LANE_SOF_LATENCY = 192;
 
   // Register ring flit
   localparam int RING_BITS = 48;
