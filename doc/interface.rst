@@ -146,9 +146,11 @@ and a packet is taken only at an edge where ``hin_ready`` is high.
 Ports of igr_lane
 =================
 
-Every input except ``clk_core`` and ``rst_core_n`` is registered at the port, and every output
-comes from a register. ``rst_core_n`` comes from a pipeline register in the top and drives the
-lane's synchronous reset directly.
+Every input except ``clk_core``, ``rst_core_n`` and ``cap_ready`` is registered at the port, and
+every output comes from a register. ``rst_core_n`` comes from a pipeline register in the top and
+drives the lane's synchronous reset directly. ``cap_ready`` acts in its own cycle, because a line
+is taken at the edge where ``cap_valid`` and ``cap_ready`` are both high and the lane must offer
+the next line right after that edge. It therefore has a shorter budget than the other inputs.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +172,7 @@ lane's synchronous reset directly.
      - in
      - 1
      - ``clk_core``
-     - 250 ps in
+     - 150 ps in
      - synchronous reset, active low
    * - ``rx_data``
      - in
@@ -188,67 +190,67 @@ lane's synchronous reset directly.
      - in
      - 1
      - ``clk_core``
-     - 345 ps in
+     - 483 ps in
      - flit valid
    * - ``ring_in_data``
      - in
      - 48
      - ``clk_core``
-     - 345 ps in
+     - 483 ps in
      - flit
    * - ``ring_out_valid``
      - out
      - 1
      - ``clk_core``
-     - 345 ps out
+     - 414 ps out
      - flit valid, 2 cycles after ``ring_in_valid``
    * - ``ring_out_data``
      - out
      - 48
      - ``clk_core``
-     - 345 ps out
+     - 414 ps out
      - flit
    * - ``cap_valid``
      - out
      - 1
      - ``clk_core``
-     - 345 ps out
+     - 414 ps out
      - a line of the oldest complete frame is on ``cap_data``
    * - ``cap_ready``
      - in
      - 1
      - ``clk_core``
-     - 345 ps in
+     - 250 ps in
      - line taken at an edge with ``cap_valid`` and ``cap_ready`` high
    * - ``cap_data``
      - out
      - 256
      - ``clk_core``
-     - 345 ps out
+     - 414 ps out
      - one capture line
    * - ``cap_first``
      - out
      - 1
      - ``clk_core``
-     - 345 ps out
+     - 414 ps out
      - line is the first of its frame
    * - ``cap_last``
      - out
      - 1
      - ``clk_core``
-     - 345 ps out
+     - 414 ps out
      - line is the last of its frame
    * - ``cap_watermark``
      - out
      - 48
      - ``clk_core``
-     - 345 ps out
+     - 414 ps out
      - oldest timestamp the lane may still deliver
    * - ``scan_en``
      - in
      - 1
      - shift
-     - 5 ns
+     - 7 ns in
      - scan shift enable
    * - ``test_mode``
      - in
@@ -260,23 +262,26 @@ lane's synchronous reset directly.
      - in
      - 8
      - shift
-     - 5 ns
+     - 7 ns in
      - chains 0 to 7
    * - ``scan_out``
      - out
      - 8
      - shift
-     - 5 ns
+     - 6 ns out
      - chain outputs, tied low in the RTL
 
 ``cap_data``, ``cap_first``, ``cap_last`` and ``cap_valid`` stay unchanged until the line is
 taken. A single-line frame has ``cap_first`` and ``cap_last`` both high. The ring has no
 back-pressure.
 
-The lane's budgets leave half the 689.6 ps cycle outside for the ring and the capture bus, whose
-far ends lie in the top's north strip. The reset input gets 250 ps outside because its register
-sits by the partition's clock pin, which leaves the lane time to spread it to every flop. The lane
-inputs keep the top's 275 ps plus 25 ps of top wiring.
+The lane's budgets give the top 70% of the 689.6 ps cycle for the ring inputs and 60% for the
+registered outputs, whose far ends lie in the top's north strip. A flop with QN only needs an
+inverter and a port buffer, about 250 ps at the slow corner, inside the lane. ``cap_ready`` gets
+250 ps outside, because the top drives it from a register of its merge and the lane acts on it in
+the same cycle. The reset input gets 150 ps outside because its register sits beside the
+partition's reset pin, which leaves the lane time to spread it to every flop. The lane inputs
+keep the top's 275 ps plus 25 ps for the top's pin buffer and wiring.
 
 Configuration packets
 =====================

@@ -1,0 +1,136 @@
+# Entresol-IGR build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+LANE := build/igr_lane
+TOP := build/igr_top
+VIEW_CORNERS := SS TT FF
+LANE_PLAN := 76000
+TOP_PLAN := 26000
+
+lane_rtl := $(shell $(PYTHON) scripts/design_files.py designs/igr_lane.json)
+top_rtl := $(shell $(PYTHON) scripts/design_files.py designs/igr_top.json)
+layout_common := flow/lib.tcl $(LAYOUT_HOOKS) tools/tools.mk
+
+# stamp: rewrite a stage's stamp when the content of its inputs changed
+stamp = @mkdir -p $(@D) && $(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(1)"
+
+.PHONY: all synth floorplan place clock views pictures check-floorplan early early-lane early-top lane top clean FORCE
+FORCE:
+
+all: place views pictures check-floorplan
+
+synth: $(LANE)/counts.json $(TOP)/counts.json
+floorplan: $(LANE)/floorplan.odb $(TOP)/floorplan.odb
+place: $(LANE)/place.odb $(TOP)/place.odb
+clock: $(LANE)/clock.odb $(TOP)/clock.odb
+views: $(LANE)/views/igr_lane.lef
+pictures: $(LANE)/place.png $(TOP)/place.png
+lane: $(LANE)/counts.json $(LANE)/place.odb $(LANE)/views/igr_lane.lef
+top: $(TOP)/counts.json $(TOP)/place.odb
+
+# Lane synthesis
+$(LANE)/synth.sig: $(lane_rtl) designs/igr_lane.json $(SYNTH_SCRIPT) constraints/igr_lane.func.sdc tools/tools.mk FORCE
+	$(call stamp,$(shell $(SYNTH_TOOL)))
+
+$(LANE)/synth.v: $(LANE)/synth.sig
+	$(PYTHON) scripts/design_files.py designs/igr_lane.json | tr ' ' '\n' > $(LANE)/files.f
+	$(call synth,igr_lane,igr_lane,,rst_core_n)
+
+$(LANE)/counts.json: $(LANE)/synth.v scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py $< --json $@ --plan $(LANE_PLAN) --async-pattern u_rst_
+
+# Lane floorplan, scan swap and power grid
+$(LANE)/floorplan.sig: $(LANE)/synth.v flow/igr_lane/setup.tcl flow/igr_lane/floorplan.tcl flow/igr_lane/pdn.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(LANE)/floorplan.odb: $(LANE)/floorplan.sig
+	$(call layout,flow/igr_lane/floorplan.tcl,$(LANE)/floorplan.log)
+
+# Lane placement and scan chains
+$(LANE)/place.sig: $(LANE)/floorplan.odb flow/igr_lane/setup.tcl flow/igr_lane/place.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(LANE)/place.odb: $(LANE)/place.sig
+	$(call layout,flow/igr_lane/place.tcl,$(LANE)/place.log)
+
+# Lane clock tree
+$(LANE)/clock.sig: $(LANE)/place.odb flow/igr_lane/setup.tcl flow/igr_lane/clock.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(LANE)/clock.odb: $(LANE)/clock.sig
+	$(call layout,flow/igr_lane/clock.tcl,$(LANE)/clock.log)
+
+# Lane abstract and timing views for the top, one corner a session
+$(LANE)/views.sig: $(LANE)/place.odb flow/igr_lane/setup.tcl flow/igr_lane/views.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(LANE)/views/igr_lane.lef: $(LANE)/views.sig
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner; $(call layout,flow/igr_lane/views.tcl,$(LANE)/views/$$corner.log); \
+	done
+
+$(LANE)/views/igr_lane_%.lib: $(LANE)/views/igr_lane.lef ;
+
+# Top synthesis, with the lane as a black box
+$(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/igr_top.func.sdc tools/tools.mk FORCE
+	$(call stamp,$(shell $(SYNTH_TOOL)))
+
+$(TOP)/synth.v: $(TOP)/synth.sig
+	$(PYTHON) scripts/design_files.py designs/igr_top.json | tr ' ' '\n' > $(TOP)/files.f
+	$(call synth,igr_top,igr_top,igr_lane,rst_core_n rst_host_n)
+
+$(TOP)/counts.json: $(TOP)/synth.v scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py $< --json $@ --plan $(TOP_PLAN) --async-pattern u_rst_
+
+# Top floorplan, scan swap and power grid
+$(TOP)/floorplan.sig: $(TOP)/synth.v $(LANE)/views/igr_lane.lef flow/igr_top/setup.tcl flow/igr_top/floorplan.tcl flow/igr_top/pdn.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sig
+	$(call layout,flow/igr_top/floorplan.tcl,$(TOP)/floorplan.log)
+
+# Top placement and scan chains
+$(TOP)/place.sig: $(TOP)/floorplan.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/setup.tcl flow/igr_top/place.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(TOP)/place.odb: $(TOP)/place.sig
+	$(call layout,flow/igr_top/place.tcl,$(TOP)/place.log)
+
+# Top clock trees
+$(TOP)/clock.sig: $(TOP)/place.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/setup.tcl flow/igr_top/clock.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(TOP)/clock.odb: $(TOP)/clock.sig
+	$(call layout,flow/igr_top/clock.tcl,$(TOP)/clock.log)
+
+# Pictures of the placed blocks
+$(LANE)/place.png: $(LANE)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(LANE)/place.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$@)
+
+$(TOP)/place.png: $(TOP)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$@ PICTURE_LEFS=$(LANE)/views/igr_lane.lef $(call picture,flow/picture.tcl,$@)
+
+# Floorplan and scan targets, on the placed blocks and on a bad case that must fail
+check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --block igr_lane --def $(LANE)/place.def
+	$(PYTHON) scripts/check_floorplan.py --block igr_top --def $(TOP)/place.def --lef $(LANE)/views/igr_lane.lef
+	$(PYTHON) scripts/check_floorplan.py --block igr_lane --def tests/cases/floorplan_bad/igr_lane.def \
+	  --expect tests/cases/floorplan_bad/expected.txt
+
+# Constraints and taps of each placed level
+early: early-lane early-top
+
+early-lane: $(LANE)/place.odb
+	$(SIGNOFF) run signoff/igr_lane.toml --early $(LANE)/place.def
+
+early-top: $(TOP)/place.odb
+	$(SIGNOFF) run signoff/igr_top.toml --early $(TOP)/place.def
+
+clean:
+	rm -rf $(LANE) $(TOP)

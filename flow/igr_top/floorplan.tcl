@@ -1,0 +1,109 @@
+# Top floorplan
+
+source flow/igr_top/setup.tcl
+
+# Read the netlist
+load_libraries $corner
+read_verilog $build/synth.v
+link_design $block
+read_sdc $sdc_func
+run_hook floorplan
+
+# Size the die from the lane row and the north strip
+# Four lanes in a row with their channels, a margin at each side, and the strip above the
+# channel over the lanes.
+set lane [[ord::get_db] findMaster igr_lane]
+set lane_width [ord::dbu_to_microns [$lane getWidth]]
+set lane_height [ord::dbu_to_microns [$lane getHeight]]
+set step 1.08
+set die_width [expr {$step * ceil((2 * $side_margin + $lane_count * $lane_width + ($lane_count - 1) * $lane_channel) / $step)}]
+set die_height [expr {$step * ceil(($lane_south + $lane_height + $lane_channel + $strip_height) / $step)}]
+puts [format "lane %.2f x %.2f um, die %.2f x %.2f um" $lane_width $lane_height $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_wires
+
+set middle [expr {$die_width / 2}]
+set north [expr {$die_height - $core_margin}]
+set strip_south [expr {$lane_south + $lane_height + $lane_channel}]
+
+# Place the lanes west to east along the south edge
+set x $side_margin
+foreach name [instances_of igr_lane] {
+  put_macro $name $x $lane_south R0
+  set x [expr {$x + $lane_width + $lane_channel}]
+}
+
+# Place the host FIFO macros in a row at the north edge centre, pins facing west
+set fifo [instances_of fakeregfile_128x64]
+set fifo_width [expr {[llength $fifo] * 8.36 + ([llength $fifo] - 1) * $fifo_gap}]
+set x [expr {$middle - $fifo_width / 2}]
+foreach name $fifo {
+  put_macro $name $x [expr {$north - 33.6}] R0
+  set x [expr {$x + 8.36 + $fifo_gap}]
+}
+
+# Place the exchange tables on both sides of the FIFO row, pins facing the tagger between them
+set table [instances_of fakeram7_256x256]
+set y [expr {$strip_south + ($strip_height - 84.0) / 2}]
+put_macro [lindex $table 0] [expr {$middle - $fifo_width / 2 - $table_gap - 33.25}] $y MY
+put_macro [lindex $table 1] [expr {$middle + $fifo_width / 2 + $table_gap}] $y R0
+
+# Keep the trigger sequencer and the trigger's port registers at the east end, beside their pins
+set east [expr {$die_width - $core_margin}]
+guide_registers trigger [list [expr {$east - $trigger_width}] $strip_south $east $north] \
+  {u_record.u_trigger.* u_record.u_merge.trig_pin_q* u_record.u_merge.trig_prev_q*}
+
+# Cut the rows around the macros and place taps
+# Rows left in the channels between lanes are too short for a tap, so they are dropped.
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $lane_halo -halo_width_y $lane_halo -row_min_width 14
+
+source flow/igr_top/pdn.tcl
+
+# Place each lane input pin on the south edge straight below the lane's own pin
+set block [ord::get_db_block]
+foreach name [instances_of igr_lane] {
+  set lane_index [string index $name end]
+  set inst [$block findInst $name]
+  for {set bit 0} {$bit < 41} {incr bit} {
+    if {$bit < 40} {
+      set lane_pin "rx_data\[$bit\]"
+      set top_pin "rx_data\[[expr {40 * $lane_index + $bit}]\]"
+    } else {
+      set lane_pin rx_valid
+      set top_pin "rx_valid\[$lane_index\]"
+    }
+    set box [[$inst findITerm $lane_pin] getBBox]
+    place_pin -pin_name $top_pin -layer $pin_layer_vertical \
+      -location [list [ord::dbu_to_microns [$box xCenter]] 0] -force_to_die_boundary
+  }
+}
+
+# Place the core clock and reset at the south-west corner, by the PHY's clock divider
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list 2.0 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list 3.0 0] -force_to_die_boundary
+
+# Place the host link over the FIFO row, with its clock and reset in the middle
+set host_in [concat hin_valid [port_names {hin_data[*]}]]
+set host_out [concat hout_valid [port_names {hout_data[*]}]]
+set_io_pin_constraint -pin_names [concat $host_in hin_ready] -region top:[expr {$middle - 90}]-[expr {$middle - 4}]
+set_io_pin_constraint -pin_names $host_in -group -order
+set_io_pin_constraint -pin_names [concat $host_out hout_ready] -region top:[expr {$middle + 4}]-[expr {$middle + 90}]
+set_io_pin_constraint -pin_names $host_out -group -order
+set_io_pin_constraint -pin_names {clk_host rst_host_n} -region top:[expr {$middle - 3}]-[expr {$middle + 3}]
+
+# Place scan and test at the west end of the north edge
+set scan [concat scan_en test_mode [port_names {scan_in[*]}] [port_names {scan_out[*]}]]
+set_io_pin_constraint -pin_names $scan -region top:[expr {$side_margin}]-[expr {$side_margin + 30}]
+
+# Place the trigger on the east edge, beside the strip's trigger logic
+set_io_pin_constraint -pin_names {trig_in trig_out} -region right:[expr {$strip_south + 30}]-[expr {$strip_south + 60}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
+
+# Swap the flops for their scan twins
+swap_scan_flops scan_en
+
+save_stage floorplan

@@ -1,0 +1,411 @@
+# Flow library
+
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# Tool settings that are no part of the flow
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+proc run_hook {name} {
+  if {[llength [info commands ::hook_$name]]} { ::hook_$name }
+}
+
+# Cells that scan, repair and the tree may not use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Read the kit's views of one corner, then the macros and hardened blocks
+proc load_libraries {corner} {
+  global platform macro_masters block_views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+  foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
+  foreach {lef lib} [block_view_files $corner] { read_lef $lef }
+
+  set dir $platform/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  foreach macro $macro_masters { read_liberty $dir/$macro.lib }
+  foreach {lef lib} [block_view_files $corner] { read_liberty $lib }
+}
+
+# List the LEF and Liberty of each hardened block at one corner
+proc block_view_files {corner} {
+  global block_views
+  set files {}
+  foreach name $block_views {
+    lappend files build/$name/views/$name.lef build/$name/views/${name}_$corner.lib
+  }
+  return $files
+}
+
+# Set wire values and routing layers of the block
+proc set_wires {} {
+  global platform signal_layers clock_layers
+  source $platform/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+  write_verilog $build/$name.v
+  puts "saved $build/$name.odb and $build/$name.def"
+}
+
+# Open a saved stage with its constraints
+proc open_stage {name sdc} {
+  global build corner
+  load_libraries $corner
+  read_db $build/$name.odb
+  read_sdc $sdc
+  set_wires
+}
+
+# Find the instances of a master, in the natural order of their names
+proc instances_of {master {pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Names of the ports that fit a pattern, in the natural order of their bits
+proc port_names {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+}
+
+# Place one macro with its lower left corner at x y in microns, inside the core
+# The height goes on the 0.048 um grid of the M4 tracks, which the SRAMs' pins use.
+proc put_macro {name x y orient} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set grid 0.048
+  set y [expr {round($y / $grid) * $grid}]
+  set top [expr {[ord::dbu_to_microns [$core yMax]] - [ord::dbu_to_microns [$master getHeight]]}]
+  if {$y > $top + 1e-6} { set y [expr {floor($top / $grid) * $grid}] }
+  if {$y < [ord::dbu_to_microns [$core yMin]] - 1e-6} { set y [expr {$y + $grid}] }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %s %s at %.3f %.3f" $name $orient \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  return [ord::dbu_to_microns [$box yMin]]
+}
+
+# Keep the registers whose names fit a pattern inside a box, in microns
+# The region is inclusive: other cells may share it, and the registers' logic follows them.
+proc guide_registers {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count cells"
+}
+
+# Area of the standard cells in um2, with each scannable flop counted as its scan twin
+proc scan_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> size vt]} {
+      set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Replace every scannable flop by its scan twin, with SE on the scan enable
+# ASAP7's scan flops have QN only, as do the flops that synthesis may use, so logic is unchanged.
+proc swap_scan_flops {scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $scan_enable] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} { dict set nets $pin $net }
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
+    [$twin findITerm SE] connect $enable
+    incr count
+  }
+  puts "scan flops swapped: $count"
+  return $count
+}
+
+# Follow a clock pin back to the port that drives it, through gates and buffers
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Net on a cell's output pin, made if the pin is open
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Scan flops, each a unit with the second stage that must follow it in a chain
+# A synchronizer's first stage may feed only its second stage, so the chain goes
+# straight from one to the other.
+proc scan_units {first_stage} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  set follower {}
+  foreach inst $flops {
+    if {![regexp $first_stage [$inst getName]]} continue
+    set second [next_flop $inst]
+    if {$second eq ""} { error "no second stage behind [$inst getName]" }
+    dict set follower [$inst getName] $second
+  }
+  set seconds [dict values $follower]
+  set units {}
+  foreach inst $flops {
+    if {$inst in $seconds} continue
+    set name [$inst getName]
+    if {[dict exists $follower $name]} {
+      lappend units [list $inst [dict get $follower $name]]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  puts "scan units: [llength $units] for [llength $flops] flops, [dict size $follower] synchronizer pairs"
+  return $units
+}
+
+# The one flop whose D a flop's output reaches through at most two gates
+# A synchronizer's reset is a gate in front of D, since no scan flop has a reset pin.
+proc next_flop {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || ![$iterm isInputSignal]} continue
+        set master [[$load getMaster] getName]
+        if {[string match SDFH* $master]} {
+          if {[[$iterm getMTerm] getName] eq "D" && $load ni $found} { lappend found $load }
+        } elseif {![[$load getMaster] isBlock]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        }
+      }
+    }
+    if {[llength $found]} break
+    set nets $next
+  }
+  if {[llength $found] == 1} { return [lindex $found 0] }
+  return ""
+}
+
+# Order units into chains of equal length by location
+# Each chain takes one slice across the slicing axis (x: upright stripes, y: flat bands) and
+# runs out along one half of the slice and back along the other, so that it starts and ends
+# at one edge: the north for upright stripes, the west for flat bands. Within a half the cells
+# go in rows of the band width, alternating direction.
+proc order_chains {units count band axis} {
+  set placed {}
+  foreach unit $units {
+    set box [[lindex $unit 0] getBBox]
+    set x [ord::dbu_to_microns [$box xCenter]]
+    set y [ord::dbu_to_microns [$box yCenter]]
+    lappend placed [expr {$axis eq "x" ? [list $x $y $unit] : [list $y $x $unit]}]
+  }
+  set placed [lsort -real -index 0 $placed]
+  set total [llength $placed]
+  set directions [expr {$axis eq "x" ? {-1 1} : {1 -1}}]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set slice [lrange $placed [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $slice] / 2}]
+    set cells {}
+    foreach part [list [lrange $slice 0 [expr {$half - 1}]] [lrange $slice $half end]] direction $directions {
+      set keyed {}
+      foreach item $part {
+        lassign $item across along unit
+        set row [expr {int(floor($along / $band))}]
+        lappend keyed [list [expr {$direction * $row}] [expr {$row % 2 ? -$across : $across}] $unit]
+      }
+      foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend cells {*}[lindex $item 2]
+      }
+    }
+    lappend chains $cells
+  }
+  return $chains
+}
+
+# Link a chain's cells from a net and return the net of its last output
+proc link_chain {net cells} {
+  foreach inst $cells {
+    [$inst findITerm SI] connect $net
+    set net [output_net [$inst findITerm QN]]
+  }
+  return $net
+}
+
+# Drive an output port from a net, freeing it of the tie cell that synthesis left
+proc drive_port {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old ne "NULL"} { remove_dead_drivers $old }
+}
+
+# Move one input pin of a cell onto another net
+proc move_pin {inst_name pin net} {
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  if {$old ne "NULL"} { remove_dead_drivers $old }
+}
+
+# Remove tie cells and buffers whose outputs no longer reach anything
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]]} return
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads} return
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dead_drivers $input }
+  }
+}
+
+# Standard cell utilization of the rows, in percent
+proc stdcell_utilization {} {
+  set block [ord::get_db_block]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cells [expr {$cells + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return [expr {100.0 * $cells / $rows}]
+}
+
+# Fail on a supply pin left open or a piece of grid that reaches no supply pin
+# M8 and M9 get the extraction rules' resistance, which the platform leaves out.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
+    }
+  }
+  if {$open} { error "$open supply pins are unconnected" }
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  foreach net {VDD VSS} { check_power_grid -net $net }
+  puts "supplies: every supply pin is connected, and the grid of VDD and VSS is whole"
+}
+
+# Write the figures of a stage for the run table
+proc report_stage {name} {
+  global build
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  set hold [worst_slack -min]
+  set cells 0
+  set macros 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      incr macros
+    } else {
+      incr cells
+      if {[string match *_SL [$master getName]]} { incr slvt }
+    }
+  }
+  set slvt_pct [expr {100.0 * $slvt / $cells}]
+  set utilization [stdcell_utilization]
+  set core [[ord::get_db_block] getCoreArea]
+  set die [[ord::get_db_block] getDieArea]
+  set file [open $build/$name.json w]
+  puts $file [format "{\n  \"stage\": \"%s\",\n  \"wns_ps\": %.1f,\n  \"tns_ps\": %.1f,\n  \"hold_ps\": %.1f,\n  \"cells\": %d,\n  \"slvt_pct\": %.2f,\n  \"macros\": %d,\n  \"utilization_pct\": %.2f,\n  \"die_um\": \[%.3f, %.3f\],\n  \"core_um\": \[%.3f, %.3f, %.3f, %.3f\]\n}" \
+    $name $wns $tns $hold $cells $slvt_pct $macros $utilization \
+    [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
+    [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+  close $file
+  puts [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d cells, SLVT %.1f%%, utilization %.1f%%" \
+    $name $wns $tns $hold $cells $slvt_pct $utilization]
+}
