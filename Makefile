@@ -1,6 +1,7 @@
 # Entresol-IGR build
 
 include tools/tools.mk
+include eco/eco.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

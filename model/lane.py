@@ -58,6 +58,9 @@ CRC_ERRORS = 0x00F
 ORDERED_SETS = 0x010
 TERM_BASE = 0x100
 LANE_ID_VALUE = 0x1A4E0001
+REVISIONS = ("base", "eco")
+LANE_ID_VALUES = {"base": LANE_ID_VALUE, "eco": 0x1A4E0002}
+DEG_THRESHOLD_RESET = 15
 FILTER_RESET = 0x00018000
 COUNTER_NAMES = {
     CW_TOTAL: "cw_total", CW_CORRECTED: "cw_corrected",
@@ -83,6 +86,10 @@ FRAME_DONE_DELAY = FEC_DELAY + 40
 SOF_DECISION_DELAY = FEC_DELAY + 12
 SETTING_MARGIN = 80
 
+# The degree threshold is sampled at the end of the codeword's locator run,
+# counted from its first input cycle
+THRESHOLD_SAMPLE_DELAY = 172
+
 
 def term_value_address(term, word):
     return TERM_BASE + 16 * term + word
@@ -93,19 +100,28 @@ def term_mask_address(term, word):
 
 
 class Registers:
-    """Configuration registers of one lane station."""
+    """Configuration registers of one lane station.
 
-    def __init__(self, match_terms=MATCH_TERMS):
+    In revision "eco" DEG_THRESHOLD is a register. The base revision reads
+    it as 15 and ignores writes.
+    """
+
+    def __init__(self, match_terms=MATCH_TERMS, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown lane revision {revision}")
         self.match_terms = match_terms
+        self.revision = revision
         self.lane_ctrl = 0
         self.filter = FILTER_RESET
+        self.deg_threshold = DEG_THRESHOLD_RESET
         self.term_value = [[0] * 8 for _ in range(match_terms)]
         self.term_mask = [[0] * 8 for _ in range(match_terms)]
 
     def copy(self):
-        other = Registers(self.match_terms)
+        other = Registers(self.match_terms, self.revision)
         other.lane_ctrl = self.lane_ctrl
         other.filter = self.filter
+        other.deg_threshold = self.deg_threshold
         other.term_value = [list(row) for row in self.term_value]
         other.term_mask = [list(row) for row in self.term_mask]
         return other
@@ -119,6 +135,8 @@ class Registers:
             self.lane_ctrl = data & 1
         elif address == FILTER:
             self.filter = data & (0x18000 | self.select_mask())
+        elif address == DEG_THRESHOLD and self.revision == "eco":
+            self.deg_threshold = data & 0xF
         elif TERM_BASE <= address < TERM_BASE + 16 * self.match_terms:
             term, index = divmod(address - TERM_BASE, 16)
             if index < 8:
@@ -128,13 +146,13 @@ class Registers:
 
     def read(self, address):
         if address == LANE_ID_REV:
-            return LANE_ID_VALUE
+            return LANE_ID_VALUES[self.revision]
         if address == LANE_CTRL:
             return self.lane_ctrl
         if address == FILTER:
             return self.filter
         if address == DEG_THRESHOLD:
-            return 15
+            return self.deg_threshold
         if TERM_BASE <= address < TERM_BASE + 16 * self.match_terms:
             term, index = divmod(address - TERM_BASE, 16)
             if index < 8:
@@ -240,6 +258,7 @@ class LaneResult:
     match_terms: int = MATCH_TERMS
     fec_slots: object = None
     warnings: list = field(default_factory=list)
+    revision: str = "base"
 
     def read(self, address, cycle=None, margin=150):
         """Register value read at cycle, and whether a nearby update makes
@@ -264,7 +283,7 @@ class LaneResult:
         return 0, False
 
     def registers_at(self, cycle=None):
-        registers = Registers(self.match_terms)
+        registers = Registers(self.match_terms, self.revision)
         for when, address, data in self.writes:
             if cycle is not None and when > cycle:
                 break
@@ -315,22 +334,30 @@ class LaneModel:
     and which begin with an empty window. Frames whose end is decided in a
     stall share its 64 queue entries and 256 lines, and the rest drop.
     Outside stalls the top is assumed to keep the window from filling.
+    revision: "base", or "eco" for the degree-threshold revision.
     """
 
-    def __init__(self, match_terms=MATCH_TERMS, timeline=None, stalls=()):
+    def __init__(self, match_terms=MATCH_TERMS, timeline=None, stalls=(), revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown lane revision {revision}")
         self.match_terms = match_terms
         self.timeline = timeline or Timeline()
         self.stalls = list(stalls)
+        self.revision = revision
 
     def run(self, cycles, writes=(), keep_fec_slots=False):
         writes = sorted(writes)
+        self._writes = writes
         codewords, side, lock_events, counters = self._lock_and_decode(cycles)
         self._codewords = codewords
         blocks = self._transcode(codewords, side)
         frames, captured = self._frame(blocks, side, writes, counters)
         result = LaneResult(frames, captured, codewords, blocks, sorted(counters),
-                            lock_events, side["final"], writes, self.match_terms)
+                            lock_events, side["final"], writes, self.match_terms,
+                            revision=self.revision)
         result.warnings = setting_warnings(frames, writes)
+        if self.revision == "eco":
+            result.warnings += threshold_warnings(codewords, writes)
         if keep_fec_slots:
             result.fec_slots = self.fec_slots(cycles, codewords, side)
         return result
@@ -443,7 +470,10 @@ class LaneModel:
     def _decode(self, codeword):
         span = codeword.last_cycle - codeword.first_cycle + 1
         received = rs544.symbols_from_words(codeword.words)
-        corrected, status = rs544.decode(received, gap_failed=span > GAP_SPAN_LIMIT)
+        threshold = self._registers_at(self._writes, codeword.first_cycle
+                                       + THRESHOLD_SAMPLE_DELAY).deg_threshold
+        corrected, status = rs544.decode(received, gap_failed=span > GAP_SPAN_LIMIT,
+                                         degree_threshold=threshold)
         codeword.decode = status
         codeword.failed = status.failed
         codeword.root_miss = status.root_miss
@@ -604,7 +634,7 @@ class LaneModel:
                 "status": [self._codewords[block.codeword].status]}
 
     def _registers_at(self, writes, cycle):
-        registers = Registers(self.match_terms)
+        registers = Registers(self.match_terms, self.revision)
         for when, address, data in writes:
             if cycle is not None and when > cycle:
                 break
@@ -642,6 +672,30 @@ def setting_warnings(frames, writes, margin=SETTING_MARGIN):
     return warnings
 
 
+def threshold_warnings(codewords, writes, margin=SETTING_MARGIN):
+    """Threshold writes so close to a codeword's sample point that the old
+    and the new value would mark it differently."""
+    warnings = []
+    changes = [(when, data & 0xF) for when, address, data in writes
+               if address == DEG_THRESHOLD]
+    for codeword in codewords:
+        if codeword.decode is None or codeword.decode.failed:
+            continue
+        sample = codeword.first_cycle + THRESHOLD_SAMPLE_DELAY
+        value = DEG_THRESHOLD_RESET
+        seen = set()
+        for when, data in changes:
+            if when <= sample - margin:
+                value = data
+            elif when < sample + margin:
+                seen.add(data)
+        seen.add(value)
+        if len({codeword.decode.length > threshold for threshold in seen}) > 1:
+            warnings.append(f"threshold write near the codeword at input cycle "
+                            f"{codeword.first_cycle} (L = {codeword.decode.length})")
+    return warnings
+
+
 def split257(plain):
     """Transcoded block to four (kind, payload, first bit offset) tuples."""
     if plain & 1:
@@ -672,7 +726,7 @@ def split257(plain):
 
 
 def run_lane(cycles, writes=(), match_terms=MATCH_TERMS, timeline=None,
-             keep_fec_slots=False, stalls=()):
+             keep_fec_slots=False, stalls=(), revision="base"):
     """Run one lane over its input cycles and return a LaneResult."""
-    model = LaneModel(match_terms, timeline, stalls)
+    model = LaneModel(match_terms, timeline, stalls, revision)
     return model.run(cycles, writes, keep_fec_slots)

@@ -104,6 +104,7 @@ module igr_lane_tb;
   logic [31:0] setup_mem [SETUP_WORDS];
 
   string test_name;
+  string revision;
   string directory;
 
   // Run state
@@ -432,7 +433,19 @@ module igr_lane_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    directory = {"tests/cases/lane/", test_name};
+
+    // Take the vectors of the lane revision under test
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
+    if (revision == "base") begin
+      directory = {"tests/cases/lane/", test_name};
+    end else if (revision == "eco") begin
+      directory = {"tests/cases/lane_eco/", test_name};
+    end else begin
+      fail($sformatf("unknown revision %s", revision));
+    end
+
     rst_core_n = 1'b0;
     rx_valid = 1'b0;
     rx_data = '0;
@@ -467,7 +480,7 @@ module igr_lane_tb;
     void'($urandom(setup_mem[SETUP_SEED]));
     line_limit = (reset_index != 0) ? phase1_lines : line_count;
     $display("lane bench: test %s, %0d cycles, %0d frames in %0d lines, %0d ring operations",
-             test_name, rx_count, setup_mem[SETUP_FRAME_COUNT], line_count, ring_count);
+             directory, rx_count, setup_mem[SETUP_FRAME_COUNT], line_count, ring_count);
 
     // Hold reset, then release it with the first word and ring access
     repeat (RESET_CYCLES) @(negedge clk_core);

@@ -1,0 +1,130 @@
+Degree-threshold revision
+=========================
+
+The ECO revision of the lane marks every codeword whose error-locator length L is above a
+programmable threshold. Such a codeword is passed uncorrected, the sync headers of its 257b blocks
+are corrupted so that a frame open across it aborts, and it is counted in ``CW_UNCORRECTABLE``. A
+threshold mark is not a decode failure, so the lock neither slips on it nor counts it towards loss
+of lock. At the reset value of 15 the threshold marks nothing, because an L above 15 is already a
+decode failure.
+
+The RTL in ``rtl/`` stays the frozen base revision. The change is held in ``deg_threshold.patch``,
+and make applies it to a copy.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - Address
+     - Name
+     - Base revision
+     - ECO revision
+   * - 0x000
+     - ``LANE_ID_REV``
+     - 0x1A4E_0001
+     - 0x1A4E_0002
+   * - 0x003
+     - ``DEG_THRESHOLD``
+     - reads 0x0000_000F, writes ignored
+     - RW, [3:0] threshold, reset 15, [31:4] read 0
+
+The threshold is sampled once per codeword, at the end of its locator run.
+
+Change to the RTL
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``lane_regs.sv``
+     - 4-bit register at address 0x003, new ``LANE_ID_REV``
+   * - ``igr_lane.sv``, ``fec_decoder.sv``
+     - port ``deg_threshold`` from the registers to the locator array
+   * - ``fec_ribm.sv``
+     - compare of ``bm_length`` against the threshold, ORed into ``codeword_mark`` only
+
+``fail_pulse`` still carries ``decode_failure`` alone, so the lock decision is unchanged. The lane
+ports and the top are not touched.
+
+Building and testing
+--------------------
+
+The revision has two make targets:
+
+* ``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl`` and applies the patch to the copy. The patch
+  must apply without fuzz, so the target fails if the frozen RTL has moved under it.
+* ``make eco-bench`` builds the lane testbench in Verilator on the patched copy and runs every
+  vector set in ``tests/cases/lane_eco`` with ``+revision=eco``. Each run leaves its log in
+  ``build/eco``.
+
+The same testbench runs the base revision on ``tests/cases/lane`` when ``+revision`` is left out
+or set to ``base``. You regenerate the vectors of each revision with::
+
+    python3 tests/cases/gen_lane_cases.py
+    python3 tests/cases/gen_lane_cases.py --revision eco
+
+The ECO vector sets hold every base run, regenerated for the ECO revision, and the ``threshold``
+run. Of the base runs only ``config`` changes, because it reads ``LANE_ID_REV`` and writes
+``DEG_THRESHOLD``.
+
+The ``threshold`` run first writes 0xFFFF_FFF5, 0x0000_000A, 0x1234_5670 and 0xFFFF_FFFF and reads
+back 5, 10, 0 and 15. It then passes mixed frames through four phases, each separated by idle
+codewords in which the threshold is written and ``CW_CORRECTED``, ``CW_UNCORRECTABLE``,
+``SYMBOLS_CORRECTED`` and ``LOCK_STATUS`` are read and compared exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Threshold
+     - Corrected (L)
+     - Marked (L)
+   * - 15 (reset)
+     - 13, 14, 15
+     -
+   * - 5
+     - 4, 5
+     - 6, 7, then four in a row (6, 6, 7, 6)
+   * - 0
+     - clean codewords pass unmarked
+     - 1, then four in a row (1, 1, 2, 1)
+   * - 15
+     - 15, 6
+     -
+
+Frames open across a marked codeword are captured as aborted and compared line by line. The lock
+stays locked with no slip through both runs of four marks, where three true failures would have
+made it slip.
+
+Size
+----
+
+Synthesis of the whole lane at the slow corner gives these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Count
+     - Base
+     - ECO
+     - Difference
+   * - Cells
+     - 76,321
+     - 76,526
+     - +205
+   * - Flops
+     - 15,862
+     - 15,866
+     - +4
+
+Most of the difference in cells is the synthesis of the locator array moving with its new input,
+not logic of the ECO. Synthesized alone, ``lane_regs`` grows by 52 cells (4 of them flops), the
+compare with its OR takes 8 cells, and ``fec_ribm`` as a whole comes out 234 cells smaller. The
+ECO's own logic is therefore 56 gates and 4 flops.

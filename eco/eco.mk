@@ -1,0 +1,42 @@
+# Degree-threshold revision of the lane
+
+PYTHON    ?= python3
+VERILATOR ?= verilator
+THREADS   ?= 8
+
+ECO         := build/eco
+ECO_PATCH   := eco/deg_threshold.patch
+ECO_BENCH   := $(ECO)/bench
+ECO_RUNS    := $(notdir $(wildcard tests/cases/lane_eco/*))
+ECO_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v
+eco_frozen  := $(shell $(PYTHON) scripts/design_files.py designs/igr_lane.json)
+eco_lane_rtl := $(patsubst rtl/%,$(ECO)/rtl/%,$(eco_frozen))
+
+.PHONY: eco-rtl eco-bench
+
+eco-rtl: $(ECO)/rtl.stamp
+
+# Copy the frozen RTL and patch the copy, without fuzz
+$(ECO)/rtl.stamp: $(ECO_PATCH) $(eco_frozen)
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO) < $(ECO_PATCH)
+	touch $@
+
+# Build the lane bench on the patched copy
+$(ECO_BENCH)/Vigr_lane_tb: $(ECO)/rtl.stamp $(ECO_MODELS) tb/igr_lane_tb.sv
+	mkdir -p $(ECO_BENCH)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+	  --top-module igr_lane_tb -Mdir $(ECO_BENCH) \
+	  $(eco_lane_rtl) $(ECO_MODELS) tb/igr_lane_tb.sv > $(ECO)/bench.log 2>&1 \
+	  || { tail -30 $(ECO)/bench.log; exit 1; }
+
+# Run every vector set of the revision, and stop at the first failure
+eco-bench: $(ECO_BENCH)/Vigr_lane_tb
+	@for run in $(ECO_RUNS); do \
+	  echo "eco bench: $$run"; \
+	  $< +revision=eco +test=$$run > $(ECO)/bench_$$run.log 2>&1; \
+	  grep -E "BENCH (PASS|FAIL)" $(ECO)/bench_$$run.log; \
+	  grep -q "BENCH PASS" $(ECO)/bench_$$run.log || { tail -20 $(ECO)/bench_$$run.log; exit 1; }; \
+	done
