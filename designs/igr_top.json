@@ -73,10 +73,15 @@
       "tb/igr_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/top"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=xtag",
+      "+test=resets",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

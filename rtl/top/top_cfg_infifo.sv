@@ -129,7 +129,9 @@ module top_cfg_infifo #(
   end
 
   // Hand packets to the master in order
-  assign packet_valid = read_gray != write_gray_sync;
+  // A host reset clears the storage at a host edge while the synchronized write pointer still
+  // shows the packet, so the offer is also gated by the link reset, which asserts at once.
+  assign packet_valid = rst_core_n & (read_gray != write_gray_sync);
   assign packet_data = storage[read_bin[1:0]];
   assign take = packet_valid & packet_ready;
 
