@@ -39,10 +39,21 @@
       "tb/igr_lane_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/lane",
+      "tests/cases/lane_eco"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fec",
+      "+test=lock",
+      "+test=limits",
+      "+test=sof_phase",
+      "+test=config",
+      "+test=match",
+      "+test=drops",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

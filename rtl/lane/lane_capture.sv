@@ -131,6 +131,7 @@ module lane_capture
   logic         keep;
   logic         drop;
   logic         drop_rewind;
+  logic [8:0]   closing_after_line;
 
   // Descriptor, written through macros 0 and 1
   logic         desc_valid;
@@ -153,7 +154,7 @@ module lane_capture
   logic [8:0]   queue_first [QUEUE_DEPTH];
   logic [6:0]   queue_lines [QUEUE_DEPTH];
   logic [1:0]   queue_fec [QUEUE_DEPTH];
-  logic [QUEUE_BITS:0] queue_head;
+  logic [QUEUE_BITS:0] queue_count;
   logic [QUEUE_BITS:0] queue_untaken;
   logic [QUEUE_BITS:0] queue_read;
   logic [QUEUE_BITS:0] queue_final;
@@ -163,6 +164,8 @@ module lane_capture
   logic         queue_pop;
   logic         queue_full;
   logic         pending_full;
+  logic [PENDING_BITS:0] pending_count;
+  logic [PENDING_DEPTH-1:0] pending_head;
 
   // Frames waiting for the status of their codewords
   logic [3:0]   pending_first_codeword [PENDING_DEPTH];
@@ -178,6 +181,13 @@ module lane_capture
   logic         pending_resolve;
   logic [2:0]   pending_span;
   logic [1:0]   pending_status;
+  logic         resolve_valid;
+  logic [QUEUE_BITS-1:0] resolve_index;
+  logic [2:0]   resolve_first;
+  logic [2:0]   resolve_span;
+  logic         resolve_first_arrived;
+  logic         resolve_last_arrived;
+  logic [1:0]   resolve_table [8];
   logic         resolved_valid;
   logic [QUEUE_BITS-1:0] resolved_index;
   logic [1:0]   resolved_status;
@@ -193,9 +203,20 @@ module lane_capture
   logic [6:0]   read_left;
   logic [1:0]   read_fec;
   logic         read_first_line;
-  logic         read_room;
+  logic         read_possible;
+  logic         issue_idle;
+  logic         issue_on_take;
   logic         read_issue;
   logic         read_is_last;
+  logic         read_advance;
+  logic [8:0]   issue_line;
+  logic [6:0]   issue_left;
+  logic [1:0]   issue_fec;
+  logic         issue_first_line;
+  logic [8:0]   idle_line;
+  logic [6:0]   idle_left;
+  logic [1:0]   idle_fec;
+  logic         idle_first_line;
   logic         flight_valid;
   logic         flight_first;
   logic         flight_last;
@@ -208,7 +229,8 @@ module lane_capture
   logic         spare_first;
   logic         spare_last;
   logic         take;
-  logic [1:0]   held;
+  logic         room_idle;
+  logic         room_on_take;
 
   // Watermark
   logic         partial_valid;
@@ -216,6 +238,7 @@ module lane_capture
   logic [6:0]   untaken_count;
   logic [47:0]  untaken_ts;
   logic [47:0]  untaken_candidate;
+  logic [15:0]  pending_ts_head;
   logic [15:0]  pending_age;
   logic         pending_age_valid;
   logic [47:0]  pending_ts;
@@ -336,8 +359,7 @@ module lane_capture
     end
   end
 
-  assign drop_rewind = drop && (closing.lines != 7'd0)
-                    && (write_pointer == (closing.first_line + 9'(closing.lines))) && !line_allocate;
+  assign drop_rewind = drop && (closing.lines != 7'd0) && (write_pointer == closing_after_line) && !line_allocate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -394,6 +416,11 @@ module lane_capture
     ended[0].dropping <= frame_dropping;
     ended[1] <= ended[0];
     ended[2] <= ended[1];
+  end
+
+  // Find the line after the closing frame a cycle ahead
+  always_ff @(posedge clk) begin
+    closing_after_line <= ended[1].first_line + 9'(ended[1].lines);
   end
 
   // Decide on the frame: filter, room in the queue and among the waiting frames
@@ -507,23 +534,62 @@ module lane_capture
     assign pending_ts_low[e] = stored_ts;
   end
 
+  // Count queued and waiting frames
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      pending_count <= '0;
+    end else begin
+      if (queue_pop) begin
+        queue_count <= queue_push ? queue_count : queue_count - 1'b1;
+      end else begin
+        queue_count <= queue_push ? queue_count + 1'b1 : queue_count;
+      end
+      if (pending_resolve) begin
+        pending_count <= queue_push ? pending_count : pending_count - 1'b1;
+      end else begin
+        pending_count <= queue_push ? pending_count + 1'b1 : pending_count;
+      end
+    end
+  end
+
   // Note a full queue, or a full set of waiting frames, for the next cycle's decision
+  // Both are decoded from the counts first, so that cap_ready and the resolve decision only
+  // steer the last gates.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_full <= 1'b0;
       pending_full <= 1'b0;
     end else begin
-      queue_full <= ((queue_tail + (QUEUE_BITS + 1)'(queue_push)) - (queue_head + (QUEUE_BITS + 1)'(queue_pop)))
-                 == (QUEUE_BITS + 1)'(QUEUE_DEPTH);
-      pending_full <= ((queue_tail + (QUEUE_BITS + 1)'(queue_push)) - (queue_final + (QUEUE_BITS + 1)'(pending_resolve)))
-                   == (QUEUE_BITS + 1)'(PENDING_DEPTH);
+      queue_full <= ((queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH)) && (queue_push || !queue_pop))
+                 || ((queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1)) && queue_push && !queue_pop);
+      pending_full <= ((pending_count == (PENDING_BITS + 1)'(PENDING_DEPTH)) && (queue_push || !pending_resolve))
+                   || ((pending_count == (PENDING_BITS + 1)'(PENDING_DEPTH - 1)) && queue_push && !pending_resolve);
+    end
+  end
+
+  // Select the oldest waiting frame by a one-hot copy of its index
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_head <= PENDING_DEPTH'(1);
+    end else if (pending_resolve) begin
+      pending_head <= {pending_head[PENDING_DEPTH-2:0], pending_head[PENDING_DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    pending_first = '0;
+    pending_last = '0;
+    pending_ts_head = '0;
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      pending_first = pending_first | (pending_first_codeword[e] & {4{pending_head[e]}});
+      pending_last = pending_last | (pending_last_codeword[e] & {4{pending_head[e]}});
+      pending_ts_head = pending_ts_head | (pending_ts_low[e] & {16{pending_head[e]}});
     end
   end
 
   // Resolve the oldest waiting frame once its last codeword's status is in
-  assign pending_any = queue_final != queue_tail;
-  assign pending_first = pending_first_codeword[queue_final[PENDING_BITS-1:0]];
-  assign pending_last = pending_last_codeword[queue_final[PENDING_BITS-1:0]];
+  assign pending_any = pending_count != '0;
   assign pending_last_arrived = arrived(stat_count, pending_last);
   assign pending_first_arrived = arrived(stat_count, pending_first);
 
@@ -531,28 +597,6 @@ module lane_capture
   assign pending_timeout = pending_wait == 8'(PENDING_TIMEOUT);
   assign pending_resolve = pending_any && (pending_last_arrived || pending_timeout);
   assign pending_span = pending_last_arrived ? 3'(pending_last - pending_first) : 3'(stat_count - 4'd1 - pending_first);
-
-  always_comb begin
-    logic [7:0] in_range;
-    logic [7:0] has_root_miss;
-    logic [7:0] has_marked;
-    logic [7:0] has_corrected;
-    for (int i = 0; i < 8; i++) begin
-      in_range[i] = pending_first_arrived && ((3'(i) - pending_first[2:0]) <= pending_span);
-      has_root_miss[i] = in_range[i] && (stat_table[i] == FEC_ROOT_MISS);
-      has_marked[i] = in_range[i] && (stat_table[i] == FEC_MARKED);
-      has_corrected[i] = in_range[i] && (stat_table[i] == FEC_CORRECTED);
-    end
-    if (has_root_miss != 8'h00) begin
-      pending_status = FEC_ROOT_MISS;
-    end else if ((has_marked != 8'h00) || !pending_last_arrived) begin
-      pending_status = FEC_MARKED;
-    end else if (has_corrected != 8'h00) begin
-      pending_status = FEC_CORRECTED;
-    end else begin
-      pending_status = FEC_CLEAN;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -570,43 +614,95 @@ module lane_capture
     end
   end
 
-  // Write the status in the next cycle; the reader sees the frame one cycle after that
+  // Take the frame's codeword range and the status table as they stood at the decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      resolved_valid <= 1'b0;
-      queue_ready <= '0;
+      resolve_valid <= 1'b0;
     end else begin
-      resolved_valid <= pending_resolve;
-      queue_ready <= queue_final;
+      resolve_valid <= pending_resolve;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pending_resolve) begin
-      resolved_index <= queue_final[QUEUE_BITS-1:0];
+    resolve_index <= queue_final[QUEUE_BITS-1:0];
+    resolve_first <= pending_first[2:0];
+    resolve_span <= pending_span;
+    resolve_first_arrived <= pending_first_arrived;
+    resolve_last_arrived <= pending_last_arrived;
+    resolve_table <= stat_table;
+  end
+
+  // Take the worst status over the frame's codewords
+  always_comb begin
+    logic [7:0] in_range;
+    logic [7:0] has_root_miss;
+    logic [7:0] has_marked;
+    logic [7:0] has_corrected;
+    for (int i = 0; i < 8; i++) begin
+      in_range[i] = resolve_first_arrived && ((3'(i) - resolve_first) <= resolve_span);
+      has_root_miss[i] = in_range[i] && (resolve_table[i] == FEC_ROOT_MISS);
+      has_marked[i] = in_range[i] && (resolve_table[i] == FEC_MARKED);
+      has_corrected[i] = in_range[i] && (resolve_table[i] == FEC_CORRECTED);
+    end
+    if (has_root_miss != 8'h00) begin
+      pending_status = FEC_ROOT_MISS;
+    end else if ((has_marked != 8'h00) || !resolve_last_arrived) begin
+      pending_status = FEC_MARKED;
+    end else if (has_corrected != 8'h00) begin
+      pending_status = FEC_CORRECTED;
+    end else begin
+      pending_status = FEC_CLEAN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolved_valid <= 1'b0;
+    end else begin
+      resolved_valid <= resolve_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_valid) begin
+      resolved_index <= resolve_index;
       resolved_status <= pending_status;
     end
   end
 
+  // Write the status; the reader sees the frame in the next cycle
   always_ff @(posedge clk) begin
     if (resolved_valid) begin
       queue_fec[resolved_index] <= resolved_status;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_ready <= '0;
+    end else if (resolved_valid) begin
+      queue_ready <= queue_ready + 1'b1;
+    end
+  end
+
   // Read resolved frames ahead, in cycles without a write
+  // Both outcomes of cap_ready are formed first, so that it only steers the last gates.
   assign take = cap_valid && cap_ready;
-  assign held = 2'(cap_valid) + 2'(spare_valid) + 2'(flight_valid) - 2'(take);
-  assign read_room = held <= 2'd1;
-  assign read_issue = read_active && read_room && !line_valid && !desc_valid;
+  assign read_possible = read_active && !line_valid && !desc_valid;
+  assign room_idle = (2'(cap_valid) + 2'(spare_valid) + 2'(flight_valid)) <= 2'd1;
+  assign room_on_take = cap_valid && (spare_valid != flight_valid);
+  assign issue_idle = read_possible && room_idle;
+  assign issue_on_take = read_possible && (room_idle || room_on_take);
+  assign read_issue = cap_ready ? issue_on_take : issue_idle;
   assign read_is_last = read_left == 7'd1;
+  assign read_advance = read_issue && read_is_last;
   assign read_following = queue_read + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_read <= '0;
       read_active <= 1'b0;
-    end else if (read_issue && read_is_last) begin
+    end else if (read_advance) begin
       queue_read <= read_following;
       read_active <= read_following != queue_ready;
     end else if (!read_active) begin
@@ -620,16 +716,43 @@ module lane_capture
   assign next_lines = queue_lines[read_index];
   assign next_fec = queue_fec[read_index];
 
+  // Form the reader's next line for a cycle with a read and for one without
+  always_comb begin
+    if (read_is_last) begin
+      issue_line = next_first;
+      issue_left = next_lines;
+      issue_fec = next_fec;
+      issue_first_line = 1'b1;
+    end else begin
+      issue_line = read_line + 9'd1;
+      issue_left = read_left - 7'd1;
+      issue_fec = read_fec;
+      issue_first_line = 1'b0;
+    end
+    if (!read_active) begin
+      idle_line = next_first;
+      idle_left = next_lines;
+      idle_fec = next_fec;
+      idle_first_line = 1'b1;
+    end else begin
+      idle_line = read_line;
+      idle_left = read_left;
+      idle_fec = read_fec;
+      idle_first_line = read_first_line;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!read_active || (read_issue && read_is_last)) begin
-      read_line <= next_first;
-      read_left <= next_lines;
-      read_fec <= next_fec;
-      read_first_line <= 1'b1;
-    end else if (read_issue) begin
-      read_line <= read_line + 9'd1;
-      read_left <= read_left - 7'd1;
-      read_first_line <= 1'b0;
+    if (read_issue) begin
+      read_line <= issue_line;
+      read_left <= issue_left;
+      read_fec <= issue_fec;
+      read_first_line <= issue_first_line;
+    end else begin
+      read_line <= idle_line;
+      read_left <= idle_left;
+      read_fec <= idle_fec;
+      read_first_line <= idle_first_line;
     end
   end
 
@@ -710,12 +833,8 @@ module lane_capture
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= '0;
       queue_untaken <= '0;
     end else begin
-      if (queue_pop) begin
-        queue_head <= queue_head + 1'b1;
-      end
       if (take && cap_first) begin
         queue_untaken <= queue_untaken + 1'b1;
       end
@@ -770,7 +889,7 @@ module lane_capture
   end
 
   always_ff @(posedge clk) begin
-    pending_age <= ts_now[15:0] - pending_ts_low[queue_final[PENDING_BITS-1:0]];
+    pending_age <= ts_now[15:0] - pending_ts_head;
   end
 
   assign pending_ts = ts_now + {32'hFFFF_FFFF, ~pending_age};
@@ -872,8 +991,10 @@ module lane_capture
   endfunction
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> ((queue_tail - queue_head) < (QUEUE_BITS + 1)'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> ((queue_tail - queue_final) < (QUEUE_BITS + 1)'(PENDING_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (pending_count < (PENDING_BITS + 1)'(PENDING_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) pending_count == (PENDING_BITS + 1)'(queue_tail - queue_final));
+  assert property (@(posedge clk) disable iff (!rst_n) pending_head == (PENDING_DEPTH'(1) << queue_final[PENDING_BITS-1:0]));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && (line_valid || desc_write)));
   assert property (@(posedge clk) disable iff (!rst_n) flight_valid |-> !(spare_valid && !take));
   assert property (@(posedge clk) disable iff (!rst_n) line_allocate |-> room);

@@ -66,16 +66,21 @@ module lane_match
     end
   end
 
-  // Read a term word
+  // Read a term word as one flat AND-OR over every word, not a chain of term compares
   always_comb begin
+    logic [MATCH_TERMS-1:0] term_select;
+    logic [2 * WORDS-1:0]   word_select;
+    for (int t = 0; t < MATCH_TERMS; t++) begin
+      term_select[t] = term_read_index[7:4] == 4'(t);
+    end
+    for (int w = 0; w < 2 * WORDS; w++) begin
+      word_select[w] = term_read_index[3:0] == 4'(w);
+    end
     term_read_data = 32'h0;
     for (int t = 0; t < MATCH_TERMS; t++) begin
-      if (term_read_index[7:4] == 4'(t)) begin
-        if (term_read_index[3]) begin
-          term_read_data = term_mask[t][term_read_index[2:0]];
-        end else begin
-          term_read_data = term_value[t][term_read_index[2:0]];
-        end
+      for (int w = 0; w < WORDS; w++) begin
+        term_read_data = term_read_data | (term_value[t][w] & {32{term_select[t] && word_select[w]}});
+        term_read_data = term_read_data | (term_mask[t][w] & {32{term_select[t] && word_select[WORDS + w]}});
       end
     end
   end

@@ -171,6 +171,8 @@ module lane_regs
   end
 
   // Read a register
+  // The term page is ORed in after the case, so that its wide select does not wait for the
+  // decode of the other addresses.
   always_comb begin
     read_data = 32'h0;
     case (flit_address)
@@ -189,12 +191,9 @@ module lane_regs
       11'h00E: read_data = counter[FRAMES_ABORTED];
       11'h00F: read_data = counter[CRC_ERRORS];
       11'h010: read_data = counter[ORDERED_SETS];
-      default: begin
-        if (flit_address[10:8] == 3'd1) begin
-          read_data = term_read_data;
-        end
-      end
+      default: read_data = 32'h0;
     endcase
+    read_data = read_data | (term_read_data & {32{flit_address[10:8] == 3'd1}});
   end
 
 endmodule

@@ -74,7 +74,8 @@ module igr_top (
 
   logic              rec_valid;
   logic              rec_ready;
-  logic [63:0]       rec_data;
+  logic [255:0]      rec_data;
+  logic [2:0]        rec_words;
   logic              rec_last;
   logic              resp_valid;
   logic              resp_ready;
@@ -305,6 +306,7 @@ module igr_top (
     .rec_valid             (rec_valid),
     .rec_ready             (rec_ready),
     .rec_data              (rec_data),
+    .rec_words             (rec_words),
     .rec_last              (rec_last),
     .table_ready           ()
   );
@@ -321,6 +323,7 @@ module igr_top (
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_data        (rec_data),
+    .rec_words       (rec_words),
     .rec_last        (rec_last),
     .resp_valid      (resp_valid),
     .resp_ready      (resp_ready),

@@ -10,7 +10,8 @@ module top_hostfifo (
 
   input  logic         rec_valid,
   output logic         rec_ready,
-  input  logic [63:0]  rec_data,
+  input  logic [255:0] rec_data,
+  input  logic [2:0]   rec_words,
   input  logic         rec_last,
 
   input  logic         resp_valid,
@@ -28,7 +29,7 @@ module top_hostfifo (
   logic [7:0]   write_gray_sync;
   logic [7:0]   read_gray;
   logic [7:0]   read_gray_sync;
-  logic [3:0]   mem_wen;
+  logic         mem_wen;
   logic [6:0]   mem_waddr;
   logic [255:0] mem_wdata;
   logic         mem_ren;
@@ -55,6 +56,7 @@ module top_hostfifo (
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
     .rec_data       (rec_data),
+    .rec_words      (rec_words),
     .rec_last       (rec_last),
     .resp_valid     (resp_valid),
     .resp_ready     (resp_ready),
@@ -81,7 +83,7 @@ module top_hostfifo (
   for (genvar w = 0; w < 4; w++) begin : g_word
     mem_1r1w_128x64 u_mem (
       .wclk  (clk_core),
-      .wen   (mem_wen[w]),
+      .wen   (mem_wen),
       .waddr (mem_waddr),
       .wdata (mem_wdata[64 * w +: 64]),
       .rclk  (clk_host),

@@ -1,4 +1,4 @@
-// Record word writer
+// Record writer
 module top_rec_writer (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -13,7 +13,8 @@ module top_rec_writer (
 
   output logic         rec_valid,
   input  logic         rec_ready,
-  output logic [63:0]  rec_data,
+  output logic [255:0] rec_data,
+  output logic [2:0]   rec_words,
   output logic         rec_last,
   output logic         ev_record_sent
 );
@@ -32,98 +33,142 @@ module top_rec_writer (
   logic [255:0] item_data;
   logic         item_trig;
   logic         item_first;
+  logic         item_end;
   logic         item_tagged;
   logic         item_fire;
   logic         item_event1;
   logic [1:0]   item_lane;
-  logic [63:0]  item_word;
+  logic [11:0]  length;
+
+  // First line of a frame
+  logic         head_last;
+  logic         head_one;
+  logic         head_two;
 
   // Record state
   logic         in_frame;
-  logic [1:0]   word_index;
   logic [8:0]   remaining;
-  logic         remaining_none;
-  logic         remaining_one;
+  logic         last_line;
   logic [2:0]   tail_bytes;
-  logic         frame_tagged;
   logic         frame_fire;
-  logic [1:0]   frame_lane;
   logic         fired_pending;
   logic [47:0]  event_ts;
 
-  // Word chosen this cycle
+  // Transfer chosen this cycle
   logic         load;
   logic         send;
-  logic [63:0]  word;
-  logic         word_last;
-  logic         end_frame;
+  logic [2:0]   words;
+  logic         words_last;
+  logic [3:0]   tail_word;
+  logic [2:0]   tail_size;
   logic [63:0]  tail_mask;
-  logic [11:0]  length;
+  logic [63:0]  first_word;
+  logic [63:0]  second_word;
+  logic [255:0] data;
 
   assign item_data = line_q[255:0];
   assign item_trig = line_q[256];
   assign item_first = line_q[257];
+  assign item_end = line_q[258];
   assign item_lane = line_q[260:259];
   assign item_tagged = line_q[261];
   assign item_fire = line_q[262];
   assign item_event1 = line_q[263];
-  assign item_word = item_data[64*word_index +: 64];
   assign length = item_data[59:48];
+
+  // Size up the first line, which holds the descriptor and up to two data words
+  assign head_last = (length <= 12'd16);
+  assign head_one = (length != 12'd0) && (length <= 12'd8);
+  assign head_two = (length > 12'd8) && (length <= 12'd16);
+
+  // Find the word that holds the frame's last bytes
+  always_comb begin
+    tail_word = 4'd0;
+    if (!in_frame) begin
+      tail_word = {head_two, head_one, 2'b00};
+    end else if (last_line) begin
+      tail_word = 4'b0001 << (remaining[1:0] - 2'd1);
+    end
+  end
+
+  assign tail_size = in_frame ? tail_bytes : length[2:0];
 
   // Keep the frame bytes of a final partial word
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      tail_mask[8*b +: 8] = {8{(tail_bytes == 3'd0) || (b[2:0] < tail_bytes)}};
+      tail_mask[8*b +: 8] = {8{(tail_size == 3'd0) || (b[2:0] < tail_size)}};
     end
   end
 
   assign load = !rec_valid || rec_ready;
 
-  // Choose the next word
+  // Choose the next transfer
   always_comb begin
     send = 1'b0;
-    word = '0;
-    word_last = 1'b0;
+    words = 3'd4;
+    words_last = 1'b0;
     line_done = 1'b0;
     tag_pop = 1'b0;
-    end_frame = 1'b0;
     if (fired_pending) begin
       send = 1'b1;
-      word = {TRIGGER_RECORD, 2'd0, EVENT_FIRED, 8'd0, event_ts};
-      word_last = 1'b1;
+      words = 3'd1;
+      words_last = 1'b1;
     end else if (line_valid && item_trig) begin
       send = 1'b1;
-      word = {TRIGGER_RECORD, 2'd0, item_event1 ? EVENT_TRIG_IN : EVENT_FIRED, 8'd0, item_data[47:0]};
-      word_last = 1'b1;
+      words = 3'd1;
+      words_last = 1'b1;
       line_done = 1'b1;
     end else if (line_valid && !in_frame) begin
-      send = 1'b1;
-      word = item_data[63:0];
-    end else if (line_valid && item_first && (word_index == 2'd1)) begin
-      send = !frame_tagged || tag_valid;
-      tag_pop = frame_tagged && tag_valid;
-      if (frame_tagged) begin
-        word = {frame_lane, tag, 1'b1, item_data[113:64]};
+      send = !item_tagged || tag_valid;
+      tag_pop = item_tagged && tag_valid;
+      if (head_two || !head_last) begin
+        words = 3'd4;
+      end else if (head_one) begin
+        words = 3'd3;
       end else begin
-        word = {frame_lane, UNTRACKED, 1'b0, item_data[113:64]};
+        words = 3'd2;
       end
-      word_last = remaining_none;
-      end_frame = word_last;
-      line_done = send && word_last;
+      words_last = head_last;
+      line_done = send;
     end else if (line_valid) begin
       send = 1'b1;
-      if (remaining_one) begin
-        word = item_word & tail_mask;
-      end else begin
-        word = item_word;
-      end
-      word_last = remaining_one;
-      end_frame = word_last;
-      line_done = word_last || (word_index == 2'd3);
+      words = last_line ? remaining[2:0] : 3'd4;
+      words_last = last_line;
+      line_done = 1'b1;
     end
     if (!load) begin
       line_done = 1'b0;
       tag_pop = 1'b0;
+    end
+  end
+
+  // Build the record words
+  always_comb begin
+    if (fired_pending) begin
+      first_word = {TRIGGER_RECORD, 2'd0, EVENT_FIRED, 8'd0, event_ts};
+    end else if (item_trig) begin
+      first_word = {TRIGGER_RECORD, 2'd0, item_event1 ? EVENT_TRIG_IN : EVENT_FIRED, 8'd0, item_data[47:0]};
+    end else begin
+      first_word = item_data[63:0];
+    end
+  end
+
+  always_comb begin
+    if (in_frame) begin
+      second_word = item_data[127:64];
+    end else if (item_tagged) begin
+      second_word = {item_lane, tag, 1'b1, item_data[113:64]};
+    end else begin
+      second_word = {item_lane, UNTRACKED, 1'b0, item_data[113:64]};
+    end
+  end
+
+  always_comb begin
+    data = {item_data[255:128], second_word, first_word};
+    for (int k = 0; k < 4; k++) begin
+      if (tail_word[k]) begin
+        data[64*k +: 64] = data[64*k +: 64] & tail_mask;
+      end
     end
   end
 
@@ -148,7 +193,6 @@ module top_rec_writer (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
-      word_index <= 2'd0;
       fired_pending <= 1'b0;
     end else if (load && send) begin
       if (fired_pending) begin
@@ -156,34 +200,29 @@ module top_rec_writer (
       end else if (item_trig) begin
         fired_pending <= item_event1 && item_fire;
       end else if (!in_frame) begin
-        in_frame <= 1'b1;
-        word_index <= 2'd1;
-      end else if (end_frame) begin
+        in_frame <= !head_last;
+        fired_pending <= head_last && item_fire;
+      end else if (last_line) begin
         in_frame <= 1'b0;
-        word_index <= 2'd0;
         fired_pending <= frame_fire;
-      end else begin
-        word_index <= word_index + 2'd1;
       end
     end
   end
 
+  // Count the data words left after the first line, ceil((length - 16) / 8)
   always_ff @(posedge clk_core) begin
     if (load && send && !fired_pending) begin
       if (item_trig) begin
         event_ts <= item_data[47:0];
       end else if (!in_frame) begin
         event_ts <= item_data[47:0];
-        remaining <= 9'(({1'b0, length} + 13'd7) >> 3);
-        remaining_none <= (length == 12'd0);
-        remaining_one <= (length != 12'd0) && (length <= 12'd8);
+        remaining <= 9'((length - 12'd9) >> 3);
+        last_line <= (length <= 12'd48);
         tail_bytes <= length[2:0];
-        frame_tagged <= item_tagged;
         frame_fire <= item_fire;
-        frame_lane <= item_lane;
-      end else if (!item_first || (word_index != 2'd1)) begin
-        remaining <= remaining - 9'd1;
-        remaining_one <= (remaining == 9'd2);
+      end else begin
+        remaining <= remaining - 9'd4;
+        last_line <= (remaining <= 9'd8);
       end
     end
   end
@@ -203,8 +242,9 @@ module top_rec_writer (
 
   always_ff @(posedge clk_core) begin
     if (load && send) begin
-      rec_data <= word;
-      rec_last <= word_last;
+      rec_data <= data;
+      rec_words <= words;
+      rec_last <= words_last;
     end
   end
 
@@ -215,11 +255,17 @@ module top_rec_writer (
   endproperty
   a_record_start: assert property (p_record_start);
 
-  // The word count ends on the frame's last line
+  // The word count ends the record on the frame's last line, and only there
   property p_record_end;
-    @(posedge clk_core) disable iff (!rst_n) (load && send && end_frame) |-> line_q[258];
+    @(posedge clk_core) disable iff (!rst_n) (load && send && line_valid && !fired_pending && !item_trig) |-> (words_last == item_end);
   endproperty
   a_record_end: assert property (p_record_end);
+
+  // A transfer holds one to four words
+  property p_words;
+    @(posedge clk_core) disable iff (!rst_n) rec_valid |-> ((rec_words != 3'd0) && (rec_words <= 3'd4));
+  endproperty
+  a_words: assert property (p_words);
 `endif
 
 endmodule

@@ -38,15 +38,20 @@ module top_record (
 
   output logic          rec_valid,
   input  logic          rec_ready,
-  output logic [63:0]   rec_data,
+  output logic [255:0]  rec_data,
+  output logic [2:0]    rec_words,
   output logic          rec_last,
 
   output logic          table_ready
 );
 
   localparam int ITEM_BITS = 264;
-  localparam int LINE_DEPTH = 3;
-  localparam int TAG_DEPTH = 2;
+
+  // A frame's first line waits in the writer for its tag, which arrives five cycles after the
+  // second line is taken. Seven queued lines cover that wait at one line a cycle. With the line in
+  // the writer they hold at most four frames with a tag due, since a tracked frame has two lines.
+  localparam int LINE_DEPTH = 7;
+  localparam int TAG_DEPTH = 4;
   localparam logic [11:0] TRACK_LENGTH = 12'd18;
 
   // Configuration, registered once at the boundary
@@ -100,6 +105,9 @@ module top_record (
   logic [65:0]  req_key;
   logic         res_valid;
   logic [10:0]  res_tag;
+  logic         tag_queued;
+  logic [10:0]  tag_queue_head;
+  logic         tag_bypass;
   logic         tag_valid;
   logic [10:0]  tag_head;
   logic         tag_pop;
@@ -263,14 +271,19 @@ module top_record (
   ) u_tags (
     .clk_core  (clk_core),
     .rst_n     (rst_n),
-    .store     (res_valid),
-    .push      (res_valid),
+    .store     (res_valid && !tag_bypass),
+    .push      (res_valid && !tag_bypass),
     .push_data (res_tag),
-    .pop       (tag_pop),
-    .out_valid (tag_valid),
-    .out_data  (tag_head),
+    .pop       (tag_pop && tag_queued),
+    .out_valid (tag_queued),
+    .out_data  (tag_queue_head),
     .full      ()
   );
+
+  // Hand a new tag straight to the writer when none is queued
+  assign tag_valid = tag_queued || res_valid;
+  assign tag_head = tag_queued ? tag_queue_head : res_tag;
+  assign tag_bypass = res_valid && !tag_queued && tag_pop;
 
   // Store every accepted item, but keep only lines of captured frames and trigger records. A fired frame that is not captured keeps its first line, marked as the trigger record that takes its place.
   assign item_replaced = merge_first && !event_capture;
@@ -314,6 +327,7 @@ module top_record (
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
     .rec_data       (rec_data),
+    .rec_words      (rec_words),
     .rec_last       (rec_last),
     .ev_record_sent (ev_record_sent)
   );

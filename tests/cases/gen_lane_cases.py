@@ -27,6 +27,7 @@ FIGURE_LATENCY = 4
 PREAMBLE_CODEWORDS = 6
 CW_CYCLES = rs544.CW_WORDS
 MATCH_TERMS = lane.MATCH_TERMS
+MATCH_BYTES = lane.MATCH_BYTES
 
 
 def flit(kind, hop, address, data):
@@ -303,6 +304,19 @@ def run_fec():
     first = PREAMBLE_CODEWORDS
     while run.tx.slots < (first + 46) * stream.SLOTS_PER_CODEWORD:
         mixed_frames(run, traffic, 4)
+
+    # Short frames over codewords that are marked, missed and corrected in
+    # turn, so that each status meets every slot of the lane's status table.
+    # The last frame of each codeword runs on into the next one.
+    run.tx.pad_codeword()
+    statuses = run.tx.slots // stream.SLOTS_PER_CODEWORD
+    for codeword in range(statuses, statuses + 24):
+        start = codeword * stream.SLOTS_PER_CODEWORD
+        while run.tx.slots < start + 56:
+            mixed_frames(run, traffic, 1, lengths=(28, 36, 52, 60))
+        run.tx.align_slot(74)
+        run.tx.frame(fc.resize(traffic.mix(1)[0], 124, run.rng), idles=0)
+        frame_gap(run, codeword)
     run.idle_codewords(2)
     run.mark("end")
     words = word_count(run.tx)
@@ -327,8 +341,20 @@ def run_fec():
         run.gaps.pop(w, None)
     run.gaps[gap_codeword * CW_CYCLES + 20] = 1
     run.gaps[gap_codeword * CW_CYCLES + 90] = 1
+    for codeword in range(statuses, statuses + 24):
+        step = (codeword - statuses + 1) % 3
+        if step == 0:
+            for w in range(codeword * CW_CYCLES - 140, (codeword + 1) * CW_CYCLES + 140):
+                run.gaps.pop(w, None)
+            run.gaps[codeword * CW_CYCLES + 30] = 1
+            run.gaps[codeword * CW_CYCLES + 100] = 1
+        elif step == 1:
+            run.errors[codeword] = parity_failure(rng)
+        else:
+            run.errors[codeword] = stream.random_errors(rng, rng.randrange(1, 16))
     run.read_counters(("end", 700))
-    run.notes.append("1..15 errors, 16/20/30 errors, single and double gaps")
+    run.notes.append("1..15 errors, 16/20/30 errors, single and double gaps, "
+                     "marked, missed and corrected codewords in turn")
     return run.build()
 
 
@@ -522,6 +548,16 @@ def run_sof_phase():
         run.gaps[word + (1 if before == 1 else 0)] = 1 if before < 2 else 0
     for slot in sof_slots:
         phases.add(encoded.slot_word[slot] % CW_CYCLES)
+
+    # Vary the codeword status under the frames, so that each frame's FEC
+    # status shows which codewords it was taken from
+    last = word_count(tx) // CW_CYCLES - 2
+    for codeword in range(PREAMBLE_CODEWORDS, last):
+        step = codeword % 6
+        if step == 2:
+            run.errors[codeword] = parity_failure(rng)
+        elif step in (1, 3, 5):
+            run.errors[codeword] = stream.random_errors(rng, (1, 15, 3)[step // 2])
     run.read_counters(("end", 700))
     run.notes.append(f"{len(positions)} SOF slot positions, {len(phases)} word positions")
     return run.build()
@@ -602,6 +638,40 @@ def run_config():
     run.mark("end")
     run.read_counters(("end", 700))
     run.notes.append("register map, filter select and aborted bit, capture off, term change")
+    return run.build()
+
+
+def run_match():
+    run = LaneRun("match", 101, ready_mode=1)
+    rng = run.rng
+    header = bytes(rng.getrandbits(8) for _ in range(MATCH_BYTES))
+    window = int.from_bytes(header, "little")
+    full = (1 << (8 * MATCH_BYTES)) - 1
+
+    # Every term compares the whole window against the header, except one
+    # bit of its own, where its value differs and its mask is clear
+    free_bits = rng.sample(range(8 * MATCH_BYTES), MATCH_TERMS)
+    for term, bit in enumerate(free_bits):
+        value = (window ^ (1 << bit)).to_bytes(MATCH_BYTES, "little")
+        mask = (full ^ (1 << bit)).to_bytes(MATCH_BYTES, "little")
+        run.write_term(2, term, value, mask)
+    run.write(2, lane.LANE_CTRL, 1)
+    run.read(2, lane.FILTER)
+    run.preamble()
+
+    # Send the header itself, then the header with each bit inverted in turn
+    flips = [None] + list(range(8 * MATCH_BYTES))
+    for n, bit in enumerate(flips):
+        body = window if bit is None else window ^ (1 << bit)
+        body = body.to_bytes(MATCH_BYTES, "little")
+        run.tx.frame(fc.Frame(body + fc.crc32(body).to_bytes(4, "little"), fc.SOF_N3,
+                              fc.EOF_T, "flip"), idles=0)
+        frame_gap(run, n)
+    run.idle_codewords(2)
+    run.mark("end")
+    run.gaps = stream.phy_gaps(word_count(run.tx), rng)
+    run.read_counters(("end", 700))
+    run.notes.append(f"one frame per header bit against {MATCH_TERMS} terms")
     return run.build()
 
 
@@ -767,7 +837,7 @@ def main():
     os.makedirs(OUTPUT, exist_ok=True)
     print(f"generating lane vectors, MATCH_TERMS = {MATCH_TERMS}")
     builders = [run_workload, run_fec, run_lock, run_limits, run_sof_phase, run_config,
-                run_drops]
+                run_match, run_drops]
     if REVISION == "eco":
         builders.append(run_threshold)
     for builder in builders:
