@@ -326,7 +326,7 @@ def check_chains(target, settings, layout, failures):
                     found.append(("flop", instance))
                 elif master == "igr_lane" and pin in (f"scan_in[{index}]", f"scan_in\\[{index}\\]"):
                     found.append(("lane", instance))
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                elif re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
                     after = net_of.get((instance, "Y"))
                     if after:
                         todo.append(after)
