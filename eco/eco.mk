@@ -16,8 +16,15 @@ eco_lane_rtl := $(patsubst rtl/%,$(ECO)/rtl/%,$(eco_frozen))
 
 eco-rtl: $(ECO)/rtl.stamp
 
+# Stamp the patch, the frozen RTL and the bench by their content
+$(ECO)/rtl.sig: $(ECO_PATCH) $(eco_frozen) FORCE
+	$(call stamp,patch -F0)
+
+$(ECO)/bench.sig: $(ECO)/rtl.sig $(ECO_MODELS) tb/igr_lane_tb.sv FORCE
+	$(call stamp,$(shell $(VERILATOR) --version))
+
 # Copy the frozen RTL and patch the copy, without fuzz
-$(ECO)/rtl.stamp: $(ECO_PATCH) $(eco_frozen)
+$(ECO)/rtl.stamp: $(ECO)/rtl.sig
 	rm -rf $(ECO)/rtl
 	mkdir -p $(ECO)
 	cp -r rtl $(ECO)/rtl
@@ -25,12 +32,13 @@ $(ECO)/rtl.stamp: $(ECO_PATCH) $(eco_frozen)
 	touch $@
 
 # Build the lane bench on the patched copy
-$(ECO_BENCH)/Vigr_lane_tb: $(ECO)/rtl.stamp $(ECO_MODELS) tb/igr_lane_tb.sv
+$(ECO_BENCH)/Vigr_lane_tb: $(ECO)/rtl.stamp $(ECO)/bench.sig
 	mkdir -p $(ECO_BENCH)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
 	  --top-module igr_lane_tb -Mdir $(ECO_BENCH) \
 	  $(eco_lane_rtl) $(ECO_MODELS) tb/igr_lane_tb.sv > $(ECO)/bench.log 2>&1 \
 	  || { tail -30 $(ECO)/bench.log; exit 1; }
+	touch $@
 
 # Run every vector set of the revision, and stop at the first failure
 eco-bench: $(ECO_BENCH)/Vigr_lane_tb
