@@ -1,6 +1,6 @@
-=================================================
+===================================================
 r03: wider record path, and a scan chain check miss
-=================================================
+===================================================
 
 Commit e73b1fe widened the top's record path to four words a cycle and split the lane's capture
 status paths. Its CI run failed in one step, the floorplan and scan target check on the placed
