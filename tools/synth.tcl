@@ -57,7 +57,8 @@ puts "clock gates kept: [llength $gates]"
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+# Keep the synthesis stages, which guide the equivalence proof
+synthesize -effort medium -stages $out/stages
 report_results
 report_cell_usage -flat > $out/synth.cells.txt
 report_checks -path_count 20 > $out/synth.timing.txt
