@@ -4,3 +4,38 @@
 proc hook_place {} {
   set_opt_config -keep_port_buffers 1
 }
+proc hook_clock {} {
+  set_opt_config -keep_port_buffers 1
+}
+proc hook_route {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Even out the register tree once the macros hang on it
+proc hook_clock_tree {} {
+  repair_clock_tree -no_timing -judge_by skew -max_skew 30
+}
+
+# Repair on extracted wires, routing each round, with a hold margin for sign-off's own extraction
+proc hook_routed {} {
+  global setup_margin routed_hold_margin build
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
+    -route_args [list -output_drc $build/route.drc.rpt]
+}
+
+# Count opens, dead ends and loops in the routed metal
+proc hook_wiring {} {
+  return [check_wiring]
+}
+
+# Keep the top's clock trunk on the upper layers
+proc hook_clock_trunk {} {
+  global trunk_nets trunk_layers
+  foreach net $trunk_nets { set_net_routing -layers $trunk_layers [$net getName] }
+}
+
+# Keep the partition's routed shapes within 1 um of its edge in its abstract, and close the rest
+proc hook_abstract {} {
+  global abstract_lef
+  write_abstract_lef -edge_detail 1.0 $abstract_lef
+}

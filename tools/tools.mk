@@ -12,6 +12,9 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# Python with KLayout's module, for the GDS merge
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
 # Threads of one heavy run
 THREADS ?= 8
 export THREADS
@@ -40,4 +43,15 @@ layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) 
 define picture
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(1) \
 	  > $(basename $(2)).picture.log 2>&1 || { tail -20 $(basename $(2)).picture.log; exit 1; }
+endef
+
+# Kit files that the GDS merge reads in place
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# merge_gds DIR GDS LEFS: merge DIR/final.def with the cell layouts into DIR/final.gds
+define merge_gds
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(1)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(3)) $(addprefix --gds ,$(2)) --allow-empty 'fake.*' --out $(1)/final.gds \
+	  > $(1)/final.gds.log 2>&1 || { tail -20 $(1)/final.gds.log; exit 1; }
 endef
