@@ -1,7 +1,13 @@
 # Entresol-IGR build
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include eco/eco.mk
+include tests/tests.mk
+include tools/equiv.mk
+include scripts/checks.mk
+include scripts/sta.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -20,19 +26,21 @@ layout_common := flow/lib.tcl $(LAYOUT_HOOKS) tools/tools.mk
 # stamp: rewrite a stage's stamp when the content of its inputs changed
 stamp = @mkdir -p $(@D) && $(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(1)"
 
-.PHONY: all synth floorplan place clock views pictures check-floorplan early early-lane early-top lane top clean FORCE
+.PHONY: all synth floorplan place clock route final views pictures check-floorplan early early-lane early-top lane top clean FORCE
 FORCE:
 
-all: place views pictures check-floorplan
+all: final views pictures check-floorplan
 
 synth: $(LANE)/counts.json $(TOP)/counts.json
 floorplan: $(LANE)/floorplan.odb $(TOP)/floorplan.odb
 place: $(LANE)/place.odb $(TOP)/place.odb
 clock: $(LANE)/clock.odb $(TOP)/clock.odb
+route: $(LANE)/route.odb $(TOP)/route.odb
+final: $(LANE)/final.gds $(TOP)/final.gds
 views: $(LANE)/views/igr_lane.lef
-pictures: $(LANE)/place.png $(TOP)/place.png
-lane: $(LANE)/counts.json $(LANE)/place.odb $(LANE)/views/igr_lane.lef
-top: $(TOP)/counts.json $(TOP)/place.odb
+pictures: $(LANE)/place.png $(TOP)/place.png $(LANE)/final.png $(TOP)/final.png
+lane: $(LANE)/counts.json $(LANE)/final.gds $(LANE)/views/igr_lane.lef
+top: $(TOP)/counts.json $(TOP)/final.gds
 
 # Lane synthesis
 $(LANE)/synth.sig: $(lane_rtl) designs/igr_lane.json $(SYNTH_SCRIPT) constraints/igr_lane.func.sdc tools/tools.mk FORCE
@@ -66,8 +74,27 @@ $(LANE)/clock.sig: $(LANE)/place.odb flow/igr_lane/setup.tcl flow/igr_lane/clock
 $(LANE)/clock.odb: $(LANE)/clock.sig
 	$(call layout,flow/igr_lane/clock.tcl,$(LANE)/clock.log)
 
-# Lane abstract and timing views for the top, one corner a session
-$(LANE)/views.sig: $(LANE)/place.odb flow/igr_lane/setup.tcl flow/igr_lane/views.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+# Lane routing and repair on extracted wires
+$(LANE)/route.sig: $(LANE)/clock.odb flow/igr_lane/setup.tcl flow/igr_lane/route.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(LANE)/route.odb: $(LANE)/route.sig
+	$(call layout,flow/igr_lane/route.tcl,$(LANE)/route.log)
+
+# Lane fill, final database and GDS
+$(LANE)/final.sig: $(LANE)/route.odb flow/igr_lane/setup.tcl flow/igr_lane/final.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(LANE)/final.odb: $(LANE)/final.sig
+	$(call layout,flow/igr_lane/final.tcl,$(LANE)/final.log)
+
+$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb ;
+
+$(LANE)/final.gds: $(LANE)/final.odb flow/merge_gds.py
+	$(call merge_gds,$(LANE),$(KIT_GDS),$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef))
+
+# Lane abstract and timing views for the top, one corner a session, from the routed lane
+$(LANE)/views.sig: $(LANE)/final.odb flow/igr_lane/setup.tcl flow/igr_lane/views.tcl flow/open_pins.py constraints/igr_lane.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(LANE)/views/igr_lane.lef: $(LANE)/views.sig
@@ -75,6 +102,7 @@ $(LANE)/views/igr_lane.lef: $(LANE)/views.sig
 	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner; $(call layout,flow/igr_lane/views.tcl,$(LANE)/views/$$corner.log); \
 	done
+	$(PYTHON) flow/open_pins.py $@
 
 $(LANE)/views/igr_lane_%.lib: $(LANE)/views/igr_lane.lef ;
 
@@ -110,12 +138,37 @@ $(TOP)/clock.sig: $(TOP)/place.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/se
 $(TOP)/clock.odb: $(TOP)/clock.sig
 	$(call layout,flow/igr_top/clock.tcl,$(TOP)/clock.log)
 
-# Pictures of the placed blocks
+# Top routing and repair on extracted wires
+$(TOP)/route.sig: $(TOP)/clock.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/setup.tcl flow/igr_top/route.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(TOP)/route.odb: $(TOP)/route.sig
+	$(call layout,flow/igr_top/route.tcl,$(TOP)/route.log)
+
+# Top fill, final database and GDS, with the routed lane merged in
+$(TOP)/final.sig: $(TOP)/route.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/setup.tcl flow/igr_top/final.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(TOP)/final.odb: $(TOP)/final.sig
+	$(call layout,flow/igr_top/final.tcl,$(TOP)/final.log)
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/merge_gds.py
+	$(call merge_gds,$(TOP),$(KIT_GDS) $(LANE)/final.gds,$(KIT_LEFS) $(LANE)/views/igr_lane.lef $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_128x64.lef fakeram7_256x256.lef))
+
+# Pictures of the placed and routed blocks
 $(LANE)/place.png: $(LANE)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(LANE)/place.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$@)
 
 $(TOP)/place.png: $(TOP)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$@ PICTURE_LEFS=$(LANE)/views/igr_lane.lef $(call picture,flow/picture.tcl,$@)
+
+$(LANE)/final.png: $(LANE)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$@)
+
+$(TOP)/final.png: $(TOP)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ PICTURE_LEFS=$(LANE)/views/igr_lane.lef $(call picture,flow/picture.tcl,$@)
 
 # Floorplan and scan targets, on the placed blocks and on a bad case that must fail
 check-floorplan: $(LANE)/place.odb $(TOP)/place.odb

@@ -8,30 +8,56 @@ if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 proc run_hook {name} {
-  if {[llength [info commands ::hook_$name]]} { ::hook_$name }
+  if {[llength [info commands ::hook_$name]]} { return [::hook_$name] }
+  return ""
+}
+
+# Count the markers of a detailed routing report
+proc count_markers {report} {
+  if {![file exists $report]} { return 0 }
+  set source [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $source]]
+  close $source
+  return $count
+}
+
+# Count the signal nets with two or more pins and no wire
+proc count_unrouted {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
 }
 
 # Cells that scan, repair and the tree may not use
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Read the kit's views of one corner, then the macros and hardened blocks
-proc load_libraries {corner} {
-  global platform macro_masters block_views
+# Read the kit's views of one or more corners, then the macros and hardened blocks
+proc load_libraries {corners} {
+  global platform macro_masters loaded_corners
+  set loaded_corners $corners
+  if {[llength $corners] > 1} { define_corners {*}$corners }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
   foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
-  foreach {lef lib} [block_view_files $corner] { read_lef $lef }
+  foreach {lef lib} [block_view_files [lindex $corners 0]] { read_lef $lef }
 
   set dir $platform/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+      read_liberty {*}$scope $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scope $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      read_liberty {*}$scope $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scope $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+      read_liberty {*}$scope $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach macro $macro_masters { read_liberty {*}$scope $dir/$macro.lib }
+    foreach {lef lib} [block_view_files $corner] { read_liberty {*}$scope $lib }
   }
-  foreach macro $macro_masters { read_liberty $dir/$macro.lib }
-  foreach {lef lib} [block_view_files $corner] { read_liberty $lib }
 }
 
 # List the LEF and Liberty of each hardened block at one corner
@@ -60,10 +86,11 @@ proc save_stage {name} {
   puts "saved $build/$name.odb and $build/$name.def"
 }
 
-# Open a saved stage with its constraints
-proc open_stage {name sdc} {
+# Open a saved stage with its constraints, at the given corners or the block's own
+proc open_stage {name sdc {corners ""}} {
   global build corner
-  load_libraries $corner
+  if {$corners eq ""} { set corners $corner }
+  load_libraries $corners
   read_db $build/$name.odb
   read_sdc $sdc
   set_wires
@@ -103,6 +130,33 @@ proc put_macro {name x y orient} {
   puts [format "macro %s %s at %.3f %.3f" $name $orient \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   return [ord::dbu_to_microns [$box yMin]]
+}
+
+# Keep a routing layer off the pin edge of each instance of a macro
+# The router then enters the macro's M4 pins along M4. A via on such a pin widens M4 into the
+# narrow gap before the macro's own supply stripes, which its obstruction leaves open.
+proc guard_pin_edges {master layer_name margin} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $layer_name]
+  set margin [ord::microns_to_dbu $margin]
+  foreach name [instances_of $master] {
+    set inst [$block findInst $name]
+    set edge {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      if {![llength $edge]} {
+        set edge [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        continue
+      }
+      lassign $edge x0 y0 x1 y1
+      set edge [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+        [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+    lassign $edge x0 y0 x1 y1
+    odb::dbObstruction_create $block $layer [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1
+  }
+  puts "$layer_name kept off the pin edges of [llength [instances_of $master]] $master"
 }
 
 # Keep the registers whose names fit a pattern inside a box, in microns
@@ -185,6 +239,139 @@ proc clock_port {inst} {
     set net $next
   }
   return ""
+}
+
+# Port that drives a net through buffers alone, or nothing if another cell stands between
+proc buffered_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
+      set next [[$driver findITerm A] getNet]
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Make a clock buffer at x y in microns, driven by a net, and return the net that it drives
+proc add_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Put a clock buffer in front of one input pin
+proc delay_clock_pin {iterm name master x y} {
+  set net [add_clock_buffer $name $master $x $y [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect $net
+  return $net
+}
+
+# Take the SRAMs' clock pins off their nets before the tree is built
+# The tree builder would give them a macro tree of its own, clocked well apart from the
+# registers that they talk to, so they are hung on the register tree once it stands.
+proc unhook_macro_clocks {} {
+  global macro_masters macro_clock_pins
+  set unhooked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} continue
+      set port [buffered_port [$iterm getNet]]
+      if {$port eq ""} { error "[$inst getName]/[[$iterm getMTerm] getName] is not clocked straight from a port" }
+      lappend unhooked [list $iterm $port]
+      $iterm disconnect
+    }
+  }
+  puts "macro clock pins taken off the tree: [llength $unhooked]"
+  return $unhooked
+}
+
+# Hang each macro's unhooked clock pins on a buffer of its own beside a leaf buffer of their clock
+# The new buffer takes the leaf buffer's input, so the macro is clocked at the registers' depth.
+# A macro clock pin loads as much as twenty flops, which on the leaf net itself came late.
+proc hang_macro_clocks {unhooked master} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    set port [buffered_port $net]
+    if {$port eq ""} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set box [$driver getBBox]
+        dict set leaves [$net getName] [list [[$driver findITerm A] getNet] $port [$box xCenter] [$box yCenter]]
+      }
+    }
+  }
+  set groups {}
+  foreach pair $unhooked {
+    lassign $pair iterm port
+    dict lappend groups "[[$iterm getInst] getName] $port" $iterm
+  }
+  set index 0
+  dict for {key pins} $groups {
+    lassign $key inst_name port
+    set box [[lindex $pins 0] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set parent ""
+    set nearest Inf
+    dict for {name leaf} $leaves {
+      lassign $leaf input leaf_port leaf_x leaf_y
+      if {$leaf_port ne $port} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set parent $input
+      }
+    }
+    if {$parent eq ""} { error "no leaf of $port near $inst_name" }
+    set net [add_clock_buffer macro_clock_buffer_$index $master \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $parent]
+    foreach iterm $pins { $iterm connect $net }
+    puts [format "%s on macro_clock_buffer_%d, fed from %s, %.1f um away" $inst_name $index \
+      [$parent getName] [ord::dbu_to_microns $nearest]]
+    incr index
+  }
+}
+
+# Latest clock arrival at a pin over the loaded corners, in ps
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Mean of the latest clock arrivals at a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Insertion range and skew of a clock at one corner, without the derates, in ps
+# With blocks, their own trees count as their library gives them.
+proc clock_spread {clock corner} {
+  with_output_to_variable text { report_clock_latency -clock $clock -corner $corner -include_internal_latency -digits 1 }
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> early late]} {
+      return [list $early $late [expr {$late - $early}]]
+    }
+  }
+  error "no latency of $clock at $corner"
 }
 
 # Net on a cell's output pin, made if the pin is open
@@ -355,7 +542,7 @@ proc stdcell_utilization {} {
   set cells 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set cells [expr {$cells + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return [expr {100.0 * $cells / $rows}]
@@ -377,12 +564,9 @@ proc check_supplies {} {
   puts "supplies: every supply pin is connected, and the grid of VDD and VSS is whole"
 }
 
-# Write the figures of a stage for the run table
-proc report_stage {name} {
-  global build
-  set wns [worst_slack -max]
-  set tns [total_negative_slack -max]
-  set hold [worst_slack -min]
+# Write the figures of a stage for the run table, with the worst of each corner and any others given
+proc report_stage {name {figures {}}} {
+  global build loaded_corners
   set cells 0
   set macros 0
   set slvt 0
@@ -390,22 +574,38 @@ proc report_stage {name} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       incr macros
-    } else {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       incr cells
       if {[string match *_SL [$master getName]]} { incr slvt }
     }
   }
-  set slvt_pct [expr {100.0 * $slvt / $cells}]
-  set utilization [stdcell_utilization]
   set core [[ord::get_db_block] getCoreArea]
   set die [[ord::get_db_block] getDieArea]
+  set items [list \
+    stage "\"$name\"" \
+    wns_ps [format %.1f [worst_slack -max]] \
+    tns_ps [format %.1f [total_negative_slack -max]] \
+    hold_ps [format %.1f [worst_slack -min]] \
+    cells $cells \
+    slvt_pct [format %.2f [expr {100.0 * $slvt / $cells}]] \
+    macros $macros \
+    utilization_pct [format %.2f [stdcell_utilization]] \
+    die_um [format {[%.3f, %.3f]} [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]] \
+    core_um [format {[%.3f, %.3f, %.3f, %.3f]} \
+      [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+      [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]]
+  if {[llength $loaded_corners] > 1} {
+    foreach corner $loaded_corners {
+      lappend items [string tolower $corner] [format {{"wns_ps": %.1f, "tns_ps": %.1f, "hold_ps": %.1f, "hold_tns_ps": %.1f}} \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+  }
+  lappend items {*}$figures
+  set lines {}
+  foreach {key value} $items { lappend lines "  \"$key\": $value" }
   set file [open $build/$name.json w]
-  puts $file [format "{\n  \"stage\": \"%s\",\n  \"wns_ps\": %.1f,\n  \"tns_ps\": %.1f,\n  \"hold_ps\": %.1f,\n  \"cells\": %d,\n  \"slvt_pct\": %.2f,\n  \"macros\": %d,\n  \"utilization_pct\": %.2f,\n  \"die_um\": \[%.3f, %.3f\],\n  \"core_um\": \[%.3f, %.3f, %.3f, %.3f\]\n}" \
-    $name $wns $tns $hold $cells $slvt_pct $macros $utilization \
-    [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
-    [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
-    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+  puts $file "\{\n[join $lines ",\n"]\n\}"
   close $file
-  puts [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d cells, SLVT %.1f%%, utilization %.1f%%" \
-    $name $wns $tns $hold $cells $slvt_pct $utilization]
+  puts "$name: [join [lmap {key value} $items { string cat $key " " $value }] {, }]"
 }

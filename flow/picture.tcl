@@ -14,6 +14,8 @@ foreach lef [split [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEF
 read_def $def
 
 # Write a picture about 800 pixels wide, cells and macros without the power grid
+# A wide block is drawn at 0.2 um a pixel all the same, because the viewer leaves out
+# cells smaller than about a pixel.
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 800.0}] \
+save_image -resolution [expr {min($width / 800.0, 0.2)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $png

@@ -43,6 +43,25 @@ def main():
         else:
             print(f"FAIL {key}: {check} slack {slack} ps, and signoff/pending has no row {key}")
             failed += 1
+    for corner in ("ss", "ff"):
+        if corner in figures:
+            values = figures[corner]
+            print(f"  {corner.upper()}: WNS {values['wns_ps']} ps, TNS {values['tns_ps']} ps, hold {values['hold_ps']} ps")
+    for item, text in (("router_markers", "router DRC markers"), ("wiring_faults", "opens or dead ends in the wiring"),
+                       ("unrouted_nets", "nets without wires")):
+        if item not in figures:
+            continue
+        print(f"  {text}: {figures[item]}")
+        key = f"{args.block}_{args.stage}_{item}"
+        if figures[item] > 0:
+            if key in pending:
+                print(f"pending {key}: {pending[key]}")
+            else:
+                print(f"FAIL {key}: {figures[item]} {text}, and signoff/pending has no row {key}")
+                failed += 1
+        elif key in pending:
+            print(f"FAIL {key}: none are left, so its pending row must go")
+            failed += 1
     if figures.get("slvt_pct", 0) > 25.0:
         print(f"FAIL {args.block}_{args.stage}_slvt: SLVT is {figures['slvt_pct']}% of the cells, over 25%")
         failed += 1

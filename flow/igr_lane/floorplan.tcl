@@ -43,15 +43,16 @@ foreach name [instances_of fakeregfile_128x64] {
 }
 
 # Stack the capture macros in the north corners, pins facing the centre
-# Words 0 and 1 of a line go to the west pair, words 2 and 3 to the east pair.
+# Words 0 and 1 of a line go to the west pair, words 2 and 3 to the east pair. The pair keeps a
+# gap, since the router cannot reach the lowest pin of the upper macro when the two abut.
 set capture [instances_of fakeram_256x64]
 set y [expr {$north - 42.0}]
 foreach name [lrange $capture 0 1] {
-  set y [expr {[put_macro $name $west $y MY] - 42.0}]
+  set y [expr {[put_macro $name $west $y MY] - 42.0 - $capture_gap}]
 }
 set y [expr {$north - 42.0}]
 foreach name [lrange $capture 2 3] {
-  set y [expr {[put_macro $name [expr {$east - 16.72}] $y R0] - 42.0}]
+  set y [expr {[put_macro $name [expr {$east - 16.72}] $y R0] - 42.0 - $capture_gap}]
 }
 
 # Cut the rows around the macros and place taps
@@ -95,6 +96,14 @@ set control [concat cap_valid cap_ready cap_first cap_last \
   [port_names {scan_out[*]}]]
 set_io_pin_constraint -pin_names $control -region top:[expr {$middle - 9}]-[expr {$middle + 9}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
+
+# Keep the port registers of the ring and of the lane input beside their pins
+# Their budgets leave the lane under 200 ps, which a register drawn toward its loads would
+# spend on wire behind a small port buffer.
+guide_registers ring_input [list $west [expr {$north - 20}] [expr {$west + 30}] $north] \
+  {ring_in_data_port* ring_in_valid_port*}
+guide_registers lane_input [list [expr {$west + 40}] $south [expr {$west + 110}] [expr {$south + 8.64}]] \
+  {rx_data_port* rx_valid_port*}
 
 # Swap the flops for their scan twins
 swap_scan_flops scan_en

@@ -13,6 +13,7 @@ set core_utilization 0.62
 set core_margin 1.08
 set macro_halo 2.16
 set fec_buffer_inset 25.0
+set capture_gap 1.08
 set tap_distance 25
 
 # Routing
@@ -28,3 +29,22 @@ set sync_first_stage {\.first(\\?\[[0-9]+\\?\])?($|\$)}
 
 # Placement
 set place_density 0.72
+
+# Clock tree
+set macro_clock_pins {clk wclk rclk}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair after the tree, at the slow and the fast corner
+# Repairs add no SLVT cells, so that the Vt mix stays near what synthesis chose.
+set repair_corners {SS FF}
+set repair_dont_use {*_ASAP7_75t_SL}
+set setup_margin 5
+set hold_margin 15
+set routed_hold_margin 10
+
+# Routing, with room kept on the lower layers for the cells' pins
+set route_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -5,10 +5,12 @@ set view_corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views
 
-# Read the placed lane at one corner alone
+# Read the routed lane at one corner alone
 load_libraries $view_corner
-read_db $build/place.odb
+read_db $build/final.odb
 set_wires
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
 
 # Time the ports without the drivers of the lane's own constraints
 # The model would add the clock driver's delay to every arc, and the top drives these pins itself.
@@ -20,10 +22,14 @@ set view_sdc $views/$block.$view_corner.sdc
 set copy [open $view_sdc w]
 puts $copy [join $kept "\n"]
 close $copy
+set ::clock_tree_built 1
 read_sdc $view_sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${block}_$view_corner $views/${block}_$view_corner.lib
+
+# Write the abstract, closed inside and drawn as routed along the edge, where the top reaches the pins
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$block.lef
+  set abstract_lef $views/$block.lef
+  run_hook abstract
 }

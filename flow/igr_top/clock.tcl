@@ -1,38 +1,145 @@
 # Top clock trees
 
 source flow/igr_top/setup.tcl
-open_stage place $sdc_func
-set_dont_use $dont_use_cells
+open_stage place $sdc_func $repair_corners
+set_dont_use [concat $dont_use_cells $repair_dont_use]
 run_hook clock
 
-# Estimate clock wires on M5, where the trunks run
+set block [ord::get_db_block]
+set lanes [instances_of igr_lane]
+
+# Take the SRAMs off the clock nets
+set unhooked [unhook_macro_clocks]
+
+# Take the lanes and the top's own registers off the core clock net
+set core_net [[$block findBTerm clk_core] getNet]
+set core_loads {}
+foreach iterm [$core_net getITerms] {
+  if {[[$iterm getInst] getName] ni $lanes} { lappend core_loads $iterm }
+  $iterm disconnect
+}
+
+# Place the trunk from the corner pin up the west margin and east along the channel
+# The west margin holds no rows, so the first buffer stands in the rows below the lanes and
+# drives the whole climb to the channel. Along the channel a buffer stands above each lane's
+# clock pin, which the trunk's wide wires carry the 173 um between them.
+set net [add_clock_buffer clock_trunk_0 $trunk_buffer 3.0 1.5 $core_net]
+set trunk_nets [list $net]
+set net [add_clock_buffer clock_trunk_1 $trunk_buffer 3.0 $trunk_row $net]
+lappend trunk_nets $net
+set index 2
+foreach lane $lanes {
+  set pin_box [[[$block findInst $lane] findITerm clk_core] getBBox]
+  set lane_x [ord::dbu_to_microns [$pin_box xCenter]]
+  set net [add_clock_buffer clock_trunk_$index $trunk_buffer $lane_x $trunk_row $net]
+  lappend trunk_nets $net
+  incr index
+
+  # Tap the lane's clock pin from the trunk buffer above it
+  set tap [add_clock_buffer clock_tap_$lane $tap_buffer $lane_x $tap_row $net]
+  [[$block findInst $lane] findITerm clk_core] connect $tap
+}
+
+# Route the trunk on wide wires
+create_ndr -name clock_trunk -width [list M4:M7 $trunk_width] -spacing [list M4:M7 $trunk_spacing]
+foreach trunk $trunk_nets { assign_ndr -ndr clock_trunk -net [$trunk getName] }
+run_hook clock_trunk
+
+# Tap the top's own registers from the trunk between the middle lanes
+set middle [lindex $trunk_nets [expr {2 + [llength $lanes] / 2 - 1}]]
+set register_net [add_clock_buffer clock_tap_registers $tap_buffer {*}$register_tap $middle]
+foreach iterm $core_loads { $iterm connect $register_net }
+detailed_placement
+global_connect
+puts "trunk: [expr {$index}] buffers, taps for [llength $lanes] lanes and [llength $core_loads] top registers"
+
+# Estimate clock wires on M5, where the trees' trunks run
 set_wire_rc -clock -layer M5
 
-# Build the core tree from the south-west pin to the top's flops and the four lane pins, and the
-# host tree in the strip, each with its skew bounded for the block's 120 ps
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -max_skew 0.060
+# Build the register trees of both clocks below their taps, skew bounded below the block's 120 ps
+clock_tree_synthesis -clk_nets [list [$register_net getName] clk_host] \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# Hang the SRAMs on the register trees, each beside its nearest leaf
+hang_macro_clocks $unhooked $macro_clock_buffer
+detailed_placement
+estimate_parasitics -placement
+run_hook clock_tree
+
+# Read the lane's own insertion at the slow corner
+set source [open build/igr_lane/final.json]
+regexp {"ss_clock_ps": \[([-0-9.]+), ([-0-9.]+)} [read $source] -> lane_early lane_late
+close $source
+set lane_mean [expr {($lane_early + $lane_late) / 2.0}]
+
+# Delay the register tap, then the west lane taps, until every lane's registers and the top's
+# own are clocked together at the slow corner
+unset_timing_derate
+set register_pins {}
+foreach pin [all_registers -clock_pins -clock clk_core] {
+  if {![get_property [get_property $pin instance] is_macro]} { lappend register_pins $pin }
+}
+set register_mean [mean_arrival $register_pins]
+set lane_arrivals [lmap lane $lanes { pin_arrival $lane/clk_core }]
+set latest [tcl::mathfunc::max {*}$lane_arrivals]
+set step 0
+while {$register_mean - $lane_mean < $latest - $tap_tolerance && $step < 20} {
+  set tap_input [[$block findInst clock_tap_registers] findITerm A]
+  delay_clock_pin $tap_input clock_delay_registers_$step $delay_buffer {*}$register_tap
+  incr step
+  estimate_parasitics -placement
+  set register_mean [mean_arrival $register_pins]
+}
+set target [expr {$register_mean - $lane_mean}]
+foreach lane $lanes {
+  set step 0
+  set tap [$block findInst clock_tap_$lane]
+  set location [lmap value [$tap getLocation] { ord::dbu_to_microns $value }]
+  while {[pin_arrival $lane/clk_core] < $target - $tap_tolerance && $step < 20} {
+    delay_clock_pin [$tap findITerm A] clock_delay_${lane}_$step $delay_buffer {*}$location
+    incr step
+    estimate_parasitics -placement
+  }
+  puts [format "%s: clock pin at %.1f ps after %d delay buffers, target %.1f ps" \
+    $lane [pin_arrival $lane/clk_core] $step $target]
+}
+puts [format "top registers: mean arrival %.1f ps, lane registers %.1f ps after their pin" $register_mean $lane_mean]
+detailed_placement
+global_connect
 
 # Read the constraints again, so that port budgets count from the trees' mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold with the trees in place
+# Repair setup, then hold at both corners, then the setup that hold buffers took
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect
 check_placement -verbose
 
-# Report the trees and timing at the slow corner
+# Report the trees and timing at both corners
 estimate_parasitics -placement
-report_clock_skew > $build/clock.skew.txt
-report_clock_latency > $build/clock.latency.txt
+report_clock_skew -digits 1 > $build/clock.skew.txt
+report_clock_latency -digits 1 > $build/clock.latency.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/clock.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/clock.hold.txt
-report_stage clock
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/clock.electrical.txt
+
+# Measure insertion and skew without the derates, with the lanes' pins at the slow corner
+unset_timing_derate
+set figures [list lane_pins_ss_ps [format {[%s]} [join [lmap lane $lanes { format %.1f [pin_arrival $lane/clk_core] }] ", "]]]
+foreach scene $repair_corners {
+  foreach clock {clk_core clk_host} {
+    lassign [clock_spread $clock $scene] early late skew
+    lappend figures [string tolower $scene]_${clock}_ps [format {[%.1f, %.1f, %.1f]} $early $late $skew]
+  }
+}
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+report_stage clock $figures
 save_stage clock

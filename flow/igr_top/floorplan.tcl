@@ -30,10 +30,13 @@ set north [expr {$die_height - $core_margin}]
 set strip_south [expr {$lane_south + $lane_height + $lane_channel}]
 
 # Place the lanes west to east along the south edge
-set x $side_margin
+# Each lane's corner goes on the M5 track pitch, so that its pins lie on the top's tracks.
+set track 0.048
+set x [expr {floor($side_margin / $track) * $track}]
+set lane_pitch [expr {floor(($lane_width + $lane_channel) / $track) * $track}]
 foreach name [instances_of igr_lane] {
   put_macro $name $x $lane_south R0
-  set x [expr {$x + $lane_width + $lane_channel}]
+  set x [expr {$x + $lane_pitch}]
 }
 
 # Place the host FIFO macros in a row at the north edge centre, pins facing west

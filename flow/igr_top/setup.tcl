@@ -36,3 +36,31 @@ set sync_first_stage {\.first(\\?\[[0-9]+\\?\])?($|\$)}
 
 # Placement
 set place_density 0.60
+
+# Clock trunk and trees
+set macro_clock_pins {clk wclk rclk}
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_width *3
+set trunk_spacing *2
+set trunk_layers M6-M7
+set tap_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set trunk_row 172.0
+set tap_row 168.5
+set register_tap {345.0 175.0}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set tap_tolerance 8.0
+
+# Repair after the trees, at the slow and the fast corner
+set repair_corners {SS FF}
+set repair_dont_use {*_ASAP7_75t_SL}
+set setup_margin 5
+set hold_margin 15
+set routed_hold_margin 10
+
+# Routing, with room kept on the lower layers for the cells' pins
+set route_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,48 @@
+# Lane routing
+
+source flow/igr_lane/setup.tcl
+set ::clock_tree_built 1
+open_stage clock $sdc_func $repair_corners
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use [concat $dont_use_cells $repair_dont_use]
+run_hook route
+
+# Keep M5 off the register files' pin edges
+guard_pin_edges fakeregfile_128x64 M5 0.2
+
+# Route globally
+foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
+global_route -congestion_report_file $build/route.congestion.rpt -verbose
+set overflow [count_markers $build/route.congestion.rpt]
+
+# Repair setup and hold at both corners on global routes
+estimate_parasitics -global_routing
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $build/route.global.setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route.global.hold.txt
+puts [format "global route: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, overflow markers %d" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $overflow]
+
+# Route in detail
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
+
+# Repair on extracted wires and route the repairs
+run_hook routed
+global_connect
+
+# Check the wiring and report timing on extracted wires at both corners
+extract_parasitics -for_timing
+report_checks -path_delay max -group_path_count 10 -digits 1 > $build/route.setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route.electrical.txt
+set markers [count_markers $build/route.drc.rpt]
+set faults [run_hook wiring]
+report_stage route [list overflow $overflow router_markers $markers wiring_faults [expr {$faults eq "" ? 0 : $faults}] unrouted_nets [count_unrouted]]
+save_stage route
