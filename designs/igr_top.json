@@ -81,7 +81,9 @@
       "+test=workload",
       "+test=xtag",
       "+test=resets",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=fec",
+      "+test=windows"
     ]
   },
   "spec": "doc/plan.rst",

@@ -172,10 +172,11 @@ last passed, or says that it has not run yet.
      - high
      - The lock has hunting and locked states and leaves lock only after three consecutive true
        failures. The ECO's threshold mark never counts as a failure.
-     - ``lane +test=lock``, one codeword failure while locked (no slip) and three in a row (slip),
-       and the ECO revision's ``+test=threshold``, four marked codewords in a row while
-       locked
-     - passes, r03
+     - ``lane +test=lock`` in both revisions: a root miss, 16 damaged symbols and failures in
+       pairs while locked (no slip), threshold 5 with six-error codewords alone and three in a
+       row (no slip), then three true failures in a row (one slip, hunting, relock). The ECO
+       revision's ``+test=threshold`` adds four marked codewords in a row.
+     - passes, r05
    * - S5
      - A beat holding the end of a record waits for three more words, so the record is held back
        through a quiet period.
@@ -190,5 +191,6 @@ last passed, or says that it has not run yet.
        close here, fill their sets, and all later exchanges in those sets go untracked.
      - high
      - A miss in a full set replaces the way idle for longest and counts it.
-     - ``+test=xtag``, a full set replaced by the longest idle way
-     - passes, r03
+     - ``+test=xtag``, a full set replaced by the longest idle way, and the first frame of a
+       new exchange restarting the way that holds its key
+     - passes, r05

@@ -133,6 +133,7 @@ module igr_lane_tb;
   int frame_length;
   int last_taken_cycle;
   int unsigned codewords_read;
+  int unsigned slips_seen;
   int unsigned latency_read;
   bit in_reset;
   bit watermark_seen;
@@ -220,6 +221,14 @@ module igr_lane_tb;
         end
         $display("lane bench: register %03h reads %0d (not compared, model %0d)",
                  ring_out_data[42:32], ring_out_data[31:0], expect_flit[31:0]);
+      end
+      // Check every lock state read: locked or hunting, and a slip count that never falls
+      if (ring_out_data[47:46] == 2'd2 && ring_out_data[42:32] == 11'h004) begin
+        assert (ring_out_data[1:0] == 2'b01 || ring_out_data[1:0] == 2'b10)
+          else fail($sformatf("lock state %08h is neither locked nor hunting", ring_out_data[31:0]));
+        assert (ring_out_data[15:8] >= slips_seen)
+          else fail($sformatf("slip count fell from %0d to %0d", slips_seen, ring_out_data[15:8]));
+        slips_seen = ring_out_data[15:8];
       end
       if (operation[128 + FLAG_CODEWORDS]) begin
         codewords_read = ring_out_data[31:0];
@@ -426,6 +435,7 @@ module igr_lane_tb;
       watermark_seen = 1'b0;
       monotonic_from = index + 8;
       valid_cycles = 0;
+      slips_seen = 0;
     end
   endtask
 
@@ -469,6 +479,7 @@ module igr_lane_tb;
     frame_length = 0;
     last_taken_cycle = 0;
     codewords_read = 0;
+    slips_seen = 0;
     latency_read = 0;
     in_reset = 1'b0;
     watermark_seen = 1'b0;

@@ -381,6 +381,14 @@ module igr_top_hout_sink (
     if (!pending_ok) begin
       bench_fail($sformatf("frame record mismatch at %s", pending_reason));
     end
+
+    // Check the tag's form: a way below 3 when tracked, else 0x7FF, and never tracked under 18 bytes
+    assert (pending_words[1][50] ? (pending_words[1][52:51] != 2'b11) : (pending_words[1][61:51] == 11'h7FF))
+      else bench_fail($sformatf("frame record %016h has tag %03h with tracked %0d", pending_words[0],
+                                pending_words[1][61:51], pending_words[1][50]));
+    assert (pending_words[0][59:48] >= 12'd18 || !pending_words[1][50])
+      else bench_fail($sformatf("frame record %016h of %0d bytes is tracked", pending_words[0],
+                                pending_words[0][59:48]));
     check_order(pending_words[0], pending_words[1], 1'b1);
     if (pending_latency > latency_largest) begin
       latency_largest = pending_latency;

@@ -47,6 +47,7 @@ class LaneRun:
         self.marks = {}
         self.gaps = {}
         self.errors = {}
+        self.slips = {}
         self.offset = 0
         self.tail_invalid = 800
         self.figures = 0
@@ -102,7 +103,8 @@ class LaneRun:
     def build(self):
         encoded = stream.encode(self.tx)
         self.stream = stream.schedule(encoded, gaps=self.gaps, errors=self.errors,
-                                      offset=self.offset, tail_invalid=self.tail_invalid,
+                                      offset=self.offset, slips=self.slips,
+                                      tail_invalid=self.tail_invalid,
                                       rng=random.Random(self.seed + 1))
         self.cycles = self.stream.cycles
         self.mark_cycles = {}
@@ -371,9 +373,22 @@ def parity_failure(rng):
             return errors
 
 
+def decode_failure(rng, count=16):
+    """Symbol errors beyond the code's reach that the locator array reports as a failure."""
+    while True:
+        errors = stream.random_errors(rng, count)
+        received = [0] * rs544.N
+        for position, value in errors:
+            received[position] ^= value
+        _, status = rs544.decode(received)
+        if status.failed:
+            return errors
+
+
 def run_lock():
     run = LaneRun("lock", 31, ready_mode=1)
-    slips = run.rng.randrange(2, 6)
+    rng = run.rng
+    slips = rng.randrange(2, 6)
     run.offset = CW_CYCLES - slips
     run.read(3, lane.LOCK_STATUS)
     settle = 3 * slips + 9
@@ -385,38 +400,104 @@ def run_lock():
     # reach the framer as noise whose timing the contract leaves open.
     configure_nvme(run, ("locked", 3))
     run.preamble(4, filler="data")
-    traffic = fc.NvmeTraffic(run.rng)
-    while run.tx.slots < (settle + 10) * stream.SLOTS_PER_CODEWORD:
+    traffic = fc.NvmeTraffic(rng)
+    tx = run.tx
+
+    def traffic_codewords(count):
+        tx.pad_codeword()
+        first = tx.slots // stream.SLOTS_PER_CODEWORD
+        while tx.slots < (first + count) * stream.SLOTS_PER_CODEWORD:
+            mixed_frames(run, traffic, 3, lengths=(28, 52, 124, 300))
+        return first
+
+    def checkpoint(name):
+        run.idle_codewords(1)
+        run.mark(name)
+        run.read((name, 300), lane.LOCK_STATUS)
+        run.read((name, 300), lane.CW_UNCORRECTABLE)
+        run.idle_codewords(2)
+
+    while tx.slots < (settle + 10) * stream.SLOTS_PER_CODEWORD:
         mixed_frames(run, traffic, 3, lengths=(28, 52, 124, 300))
-    run.tx.pad_codeword()
-    single = run.tx.slots // stream.SLOTS_PER_CODEWORD
-    while run.tx.slots < (single + 5) * stream.SLOTS_PER_CODEWORD:
-        mixed_frames(run, traffic, 3, lengths=(28, 52, 124, 300))
-    run.idle_codewords(1)
-    run.mark("after_single")
-    run.read(("after_single", 300), lane.LOCK_STATUS)
+
+    # One root miss under traffic: locked, no slip
+    single = traffic_codewords(5)
+    run.errors[single] = parity_failure(rng)
+    checkpoint("after_single")
+
+    # One codeword with 16 damaged symbols, a decode failure: no slip
+    damaged = traffic_codewords(3)
+    run.errors[damaged] = decode_failure(rng)
+    checkpoint("after_damaged")
+
+    # Two failures, a good codeword, two failures: never three in a row
+    pairs = tx.slots // stream.SLOTS_PER_CODEWORD
+    run.idle_codewords(5)
+    run.errors[pairs] = decode_failure(rng)
+    run.errors[pairs + 1] = parity_failure(rng)
+    run.errors[pairs + 3] = parity_failure(rng)
+    run.errors[pairs + 4] = decode_failure(rng)
+    checkpoint("after_pairs")
+
+    # Threshold 5 and six errors: a mark in the ECO revision, a correction in
+    # the base, and never a failure. One alone, then three in a row.
+    run.mark("threshold")
+    run.write(("threshold", -250), lane.DEG_THRESHOLD, 5)
+    run.read(("threshold", -240), lane.DEG_THRESHOLD)
+    eco_single = traffic_codewords(3)
+    run.errors[eco_single] = stream.random_errors(rng, 6)
+    checkpoint("after_eco_single")
+    eco_triple = tx.slots // stream.SLOTS_PER_CODEWORD
+    run.idle_codewords(3)
+    for codeword in range(eco_triple, eco_triple + 3):
+        run.errors[codeword] = stream.random_errors(rng, 6)
+    checkpoint("after_eco_triple")
+    run.write(("after_eco_triple", 100), lane.DEG_THRESHOLD, 15)
+    run.read(("after_eco_triple", 110), lane.DEG_THRESHOLD)
+
+    # Three true failures in a row: slip and hunt. The PHY repeats the first
+    # word after them, so that the one-word slip finds the boundary again and
+    # the lane locks within four codewords.
+    triple = tx.slots // stream.SLOTS_PER_CODEWORD
+    run.idle_codewords(3)
+    run.errors[triple] = parity_failure(rng)
+    run.errors[triple + 1] = decode_failure(rng)
+    run.errors[triple + 2] = parity_failure(rng)
+    run.slips[(triple + 3) * CW_CYCLES] = "repeat"
+    run.idle_codewords(8)
+    run.mark("relocked")
+    run.read(("relocked", 0), lane.LOCK_STATUS)
+    run.read(("relocked", 0), lane.CW_UNCORRECTABLE)
     run.idle_codewords(2)
-    triple = run.tx.slots // stream.SLOTS_PER_CODEWORD
-    run.idle_codewords(4)
     run.mark("end")
     run.tail_invalid = 900
-    run.errors[single] = parity_failure(run.rng)
-    for codeword in range(triple, triple + 3):
-        run.errors[codeword] = parity_failure(run.rng)
+
     # Keep the PHY's spare cycles away from the failing codewords
     words = word_count(run.tx)
     run.gaps = {w: 1 for w in range(CW_CYCLES * 12 + 37, words, 413)}
 
     # Hunting time depends on the decoder's feedback delay, which the
     # contract leaves open: counters that hunting moves are printed only.
-    hunting_counters = (lane.CW_UNCORRECTABLE, lane.SYMBOLS_CORRECTED, lane.FRAMES_ABORTED,
+    hunting_counters = (lane.SYMBOLS_CORRECTED, lane.FRAMES_ABORTED,
                         lane.CRC_ERRORS, lane.ORDERED_SETS, lane.CW_CORRECTED)
     for address in sorted(lane.COUNTER_NAMES):
         exact = address not in hunting_counters
         run.read(("end", 800), address, CHECK_EXACT if exact else 0)
     run.read(("end", 800), lane.LOCK_STATUS)
     run.notes.append(f"start {slips} words before a codeword boundary")
-    return run.build()
+    run.notes.append("single root miss, 16 damaged symbols, failures in pairs, threshold 5 "
+                     "against six errors, three failures and a relock")
+    run.build()
+
+    # Check that the case does what it says: no slip up to the triple, then exactly one
+    held = run.result.lock_status(run.mark_cycles["locked"])
+    for name in ("after_single", "after_damaged", "after_pairs", "after_eco_single",
+                 "after_eco_triple"):
+        if run.result.lock_status(run.mark_cycles[name] + 300) != held:
+            raise ValueError(f"lock: the lane leaves lock before {name}")
+    if run.result.lock_status(run.mark_cycles["relocked"]) != held + (1 << 8):
+        raise ValueError("lock: the triple failure does not give one slip and a relock")
+    return run
 
 
 def short_frame(rng, length, label="short"):
@@ -444,9 +525,11 @@ def run_limits():
         tx.frame(frame, **options)
         tx.idle(4)
 
-    # Longest frames
+    # Longest frames, one of them cut short by the next SOF after its limit
     spaced(fc.raw_frame(bytes(rng.getrandbits(8) for _ in range(2200)), label="over"),
            terminate=None)
+    tx.frame(fc.raw_frame(bytes(rng.getrandbits(8) for _ in range(2200)), label="over_no_eof"),
+             terminate="none", idles=0)
     spaced(fc.raw_frame(bytes(rng.getrandbits(8) for _ in range(2176)), label="at_limit"))
     spaced(fc.maximum_frame(rng, length=2172))
     spaced(fc.maximum_frame(rng, length=2168))
@@ -830,6 +913,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the lane testbench vectors.")
     parser.add_argument("--revision", choices=lane.REVISIONS, default="base",
                         help="lane revision; eco writes tests/cases/lane_eco")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     options = parser.parse_args()
     REVISION = options.revision
     if REVISION == "eco":
@@ -841,9 +925,12 @@ def main():
     if REVISION == "eco":
         builders.append(run_threshold)
     for builder in builders:
+        if options.runs and builder.__name__[4:] not in options.runs:
+            continue
         run = builder()
         emit(run)
-    run_reset()
+    if not options.runs or "reset" in options.runs:
+        run_reset()
 
 
 if __name__ == "__main__":

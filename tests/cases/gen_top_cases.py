@@ -389,6 +389,7 @@ class TopRun:
         self.records = []
         self.pulses = 0
         self.pending_trig = []
+        self.count = None
 
     def write(self, address, data):
         if address == topmodel.TRIG_CTRL:
@@ -666,7 +667,7 @@ def lanes_mix_part(case, top_run, phase_base, earlier):
     first_sof = min(base + r.captured[0].sof_cycle for r in segment.results)
     case.check_line(first_sof - LANE_LATENCY)
 
-    out = top_run.events(segment_events(segment, first_phase=phase_base))
+    out = top_run.events(segment_events(segment, stamp=top_run.count, first_phase=phase_base))
     expect_records(case, out)
     case.note("single")
     case.drain(phase_base)
@@ -765,7 +766,7 @@ def fec_part(case, top_run, phase_base, earlier):
     steps = [(lane2_off, 2, 0, lost * stream.CW_WORDS),
              (lane3_on, 3, 1, first_after(3, lane3_on)),
              (lane2_on, 2, 1, first_after(2, lane2_on))]
-    out = top_run.events(segment_events(segment, first_phase=phase_base))
+    out = top_run.events(segment_events(segment, stamp=top_run.count, first_phase=phase_base))
     expect_records(case, out)
     for cycle, lane, enable, deadline in sorted(steps):
         case.wait_line(base + cycle)
@@ -893,7 +894,7 @@ def limits_part(case, top_run, phase_base, earlier):
     first_sof = min(base + r.captured[0].sof_cycle for r in segment.results if r.captured)
     case.check_line(first_sof - LANE_LATENCY)
 
-    out = top_run.events(segment_events(segment, first_phase=phase_base))
+    out = top_run.events(segment_events(segment, stamp=top_run.count, first_phase=phase_base))
     expect_records(case, out)
 
     def settings():
@@ -979,7 +980,7 @@ def host_part(case, top_run, phase_base, earlier):
     first_sof = min(base + r.captured[0].sof_cycle for r in segment.results if r.captured)
     case.check_line(first_sof - LANE_LATENCY)
 
-    out = top_run.events(segment_events(segment, first_phase=phase_base))
+    out = top_run.events(segment_events(segment, stamp=top_run.count, first_phase=phase_base))
     expect_records(case, out)
 
     case.note("random")
@@ -1132,8 +1133,31 @@ def config_registers(case, records_sent):
     return written, top_reset
 
 
-def config_terms(case, written, top_reset):
-    """Restore the top, then program terms and filters that the traffic exercises."""
+def term_window(rng, lane):
+    """First 32 bytes of the frames that check every term word of a lane. Lane 1 keeps frames
+    that hit term 0 and lane 2 those that hit term 1, so the R_CTL and TYPE bytes follow them."""
+    window = bytearray(rng.getrandbits(8) for _ in range(32))
+    window[0] = fc.R_CTL_SOLICITED_DATA if lane == 2 else fc.R_CTL_UNSOLICITED_COMMAND
+    window[8] = fc.TYPE_NVME
+    return bytes(window)
+
+
+def term_frames(window):
+    """The window itself, then the window with byte 4w+1 changed, once for each term word w."""
+    frames = []
+    for word in [None] + list(range(8)):
+        body = bytearray(window) + bytes(4)
+        if word is not None:
+            body[4 * word + 1] ^= 0x5A
+        body = bytes(body)
+        frames.append(fc.Frame(body + fc.crc32(body).to_bytes(4, "little"), fc.SOF_N3, fc.EOF_T,
+                               "terms"))
+    return frames
+
+
+def config_terms(case, top_reset):
+    """Restore the top, then program every term word and the filters that the traffic exercises.
+    Terms that no filter uses compare the whole window against the lane's term frames."""
     terms = MATCH_TERMS
     case.note("terms")
     for address in (topmodel.TOP_CTRL, topmodel.AGE_LIMIT, topmodel.SCRUB_INTERVAL, topmodel.POST_COUNT,
@@ -1151,14 +1175,17 @@ def config_terms(case, written, top_reset):
             writes[lane].append((0, lanemodel.term_mask_address(index, word),
                                  (care >> (32 * word)) & 0xFFFFFFFF))
 
+    windows = [term_window(case.rng, lane) for lane in range(4)]
+    used = (0, 1, terms // 2, terms - 1)
     for lane in range(4):
-        for address, value in written[lane].items():
-            writes[lane].append((0, address, 0))
         term(lane, 0, [fc.R_CTL_UNSOLICITED_COMMAND, 0, 0, 0, 0, 0, 0, 0, fc.TYPE_NVME],
              [0xFF, 0, 0, 0, 0, 0, 0, 0, 0xFF])
         term(lane, 1, [fc.R_CTL_SOLICITED_DATA], [0xFF])
         term(lane, terms - 1, [0] * 32, [0] * 28 + [0xFF] * 4)
         term(lane, terms // 2, [0, 0x01, 0x01, 0x00 + lane], [0, 0xFF, 0xFF, 0xFF])
+        for index in range(terms):
+            if index not in used:
+                term(lane, index, windows[lane], [0xFF] * 32)
     writes[1].append((0, lanemodel.FILTER, 0x00001 | 1 << (terms - 1)))
     writes[2].append((0, lanemodel.FILTER, 0x10002))
     for lane in range(4):
@@ -1167,7 +1194,7 @@ def config_terms(case, written, top_reset):
             case.write(lane_station(lane), address, value)
     case.sync(60000)
 
-    return writes
+    return writes, windows
 
 
 def trigger_part(case, top_run, phase_base):
@@ -1252,8 +1279,8 @@ def trigger_part(case, top_run, phase_base):
         rises = [base + cycle for cycle in phase_rises[phase]]
         if phase == 2:
             rises += [base + burst + 2 * k for k in range(8)]
-        out = top_run.events(segment_events(segment, trig_lines=rises, first_phase=phase_base,
-                                            only_phase=phase_base + phase))
+        out = top_run.events(segment_events(segment, stamp=top_run.count, trig_lines=rises,
+                                            first_phase=phase_base, only_phase=phase_base + phase))
         expect_records(case, out)
         if phase < 2:
             index = (first_window, second_window)[phase]
@@ -1331,6 +1358,16 @@ def preset_window(case, segment, index, done_phase, epoch_data, trig_cycle, befo
     case.check_line(base + end)
 
 
+def check_restart(top_run, index, keys, newcomer):
+    """Check that the restarted way survived both replacements in its set."""
+    want = [keys[0], newcomer, keys[1]]
+    found = top_run.table.ways[index]
+    for way, exchange in enumerate(want):
+        key = exchange_key(exchange.lane, exchange.s_id, exchange.d_id, exchange.ox_id)
+        if not found[way][0] or found[way][1] != key:
+            raise ValueError(f"xtag: way {way} of set {index:#x} does not hold the expected key")
+
+
 def build_xtag(seed):
     """Exchange tags: hits, allocation, close, full sets, aging by the scrubber, lanes in the key."""
     case = Case("xtag", seed)
@@ -1376,6 +1413,13 @@ def build_xtag(seed):
     round_of({0: f_keys[3].originator(), 1: f_keys[1].responder()})
     round_of({0: f_keys[0].originator(), 2: f_keys[2].responder()})
 
+    # A set filled in order from one lane, ways 0 to 2
+    restart_set = 0x1F1
+    r_keys = [new_exchange(0, restart_set) for _ in range(3)]
+    lanes.align()
+    for key in r_keys:
+        lanes.frame(0, key.originator())
+
     # Sets 0x100 on: way 0 from lane 0, way 1 from lane 1 (closed later), way 2 from lane 2
     count = 24
     aging_sets = [0x100 + 2 * i for i in range(count)]
@@ -1403,6 +1447,16 @@ def build_xtag(seed):
     lanes.frame(3, g_keys[0].responder())
     lanes.frame(3, g_keys[1].responder())
     lanes.frame(3, g_keys[3].originator())
+
+    # A new exchange with the key of way 0 restarts that way. The next new key replaces way 1,
+    # the lowest of the ways idle for longest. The key that lost way 1 comes back and takes
+    # way 2, and way 0 still hits.
+    first = fc.F_CTL_FIRST_SEQUENCE
+    r_new = new_exchange(0, restart_set)
+    lanes.align()
+    for frame in (r_keys[0].originator(first), r_new.originator(first),
+                  r_keys[1].originator(first), r_keys[0].responder()):
+        lanes.frame(0, frame, idles=0)
     scrub_window = lanes.window(WINDOW_BLOCKS)
 
     # Phase 3: the scrubber frees the old ways while new exchanges take way 1 of the same sets
@@ -1458,6 +1512,8 @@ def build_xtag(seed):
         trig_lines = [base + trig_cycle] if phase == 2 else []
         out = top_run.events(segment_events(segment, stamp=stamp, trig_lines=trig_lines, only_phase=phase))
         expect_records(case, out, calibrate_lines=trig_lines)
+        if phase == 2:
+            check_restart(top_run, restart_set, r_keys, r_new)
     case.op(OP_WAIT_STIMULUS)
     case.drain(3)
     top_run.scrub_all(stamp(base + segment.length))
@@ -1609,8 +1665,10 @@ def build_wrap(seed):
         case.write(TOP, address, top_reset[address])
     case.sync()
 
-    # Lane mixes, frame limits, host link and trigger sequencer, each on its own stretch of traffic
+    # Lane mixes, frame limits, host link and trigger sequencer, each on its own stretch of traffic.
+    # These stretches run at counts 0xFFFF_FFFF_xxxx before the wrap, so their ages are all 0x3FFFF.
     top_run = TopRun()
+    top_run.count = lambda line: (0xFFFFFFFF << 16) | (line & 0xFFFF)
     top_run.counters["records_sent"] = 1
     case.op(OP_HIN_GAPS, value=0)
     case.note("mix")
@@ -1626,7 +1684,7 @@ def build_wrap(seed):
     segments.append(trigger_part(case, top_run, 11)[0])
 
     # Terms and filters for the traffic across the wrap
-    writes = config_terms(case, written, top_reset)
+    writes, windows = config_terms(case, top_reset)
 
     # Traffic that crosses the wrap on every lane, with trig_in events on both sides
     lanes = Lanes(case)
@@ -1639,6 +1697,8 @@ def build_wrap(seed):
             data = sized_frame(rng, max(length, 28), header(0x010100 + lane, 0x010100 + lane,
                                                             0x7000 + length)).data[:length]
             lanes.frame(lane, fc.raw_frame(data))
+        for frame in term_frames(windows[lane]):
+            lanes.frame(lane, frame)
     lanes.align()
     lanes.idle(200)
     segment = Segment(case, lanes)
@@ -1699,11 +1759,137 @@ def build_wrap(seed):
     return case
 
 
+def build_fec(seed):
+    """Corrections of 1 to 15 symbols, a root miss and a mark on every lane, under traffic."""
+    case = Case("fec", seed)
+    rng = case.rng
+    search = random.Random(seed + 10)
+    start_run(case, 40000)
+    lanes = Lanes(case)
+    lanes.preamble()
+    first = PREAMBLE_CODEWORDS
+    count = 18
+    for lane in range(4):
+        fill_traffic(lanes, lane, nvme_traffic(rng, lane), (first + count) * stream.SLOTS_PER_CODEWORD)
+    lanes.align()
+    lanes.idle(120)
+
+    # Every error count once per lane in its own order, then a root miss and a mark apart
+    errors = {}
+    for lane in range(4):
+        order = list(range(1, 16))
+        rng.shuffle(order)
+        errors[lane] = {first + k: stream.random_errors(rng, n) for k, n in enumerate(order)}
+        errors[lane][first + 15] = error_pattern(search, "root_miss")
+        errors[lane][first + 17] = error_pattern(search, "marked")
+    segment = Segment(case, lanes, errors=errors)
+    segment.run_lanes(capture_writes())
+    base = segment.place()
+
+    case.start(base, segment.length, 0, at_edge=3)
+    configure_capture(case)
+    case.sync()
+    first_sof = min(base + r.captured[0].sof_cycle for r in segment.results if r.captured)
+    case.check_line(first_sof - LANE_LATENCY)
+
+    top_run = TopRun()
+    out = top_run.events(segment_events(segment))
+    expect_records(case, out)
+    case.op(OP_WAIT_STIMULUS)
+    case.drain(0)
+    counter_reads(case, segment)
+    top_reads(case, top_run)
+    case.op(OP_WAIT_RESPONSES, value=20000)
+    case.end()
+    return case
+
+
+def build_windows(seed):
+    """The link stops until every lane's window runs out of lines in mid-frame, then lookups
+    come faster than the table takes them."""
+    case = Case("windows", seed)
+    rng = case.rng
+    start_run(case, 60000)
+    lanes = Lanes(case)
+    lanes.preamble()
+    used = set()
+
+    # Phase 0: six largest frames on every lane, each its own exchange in its own set, so that
+    # a frame that a lane drops changes no later tag
+    for lane in range(4):
+        for s_id, d_id, ox_id in distinct_keys(rng, 6, used, lane):
+            lanes.frame(lane, sized_frame(rng, 2140, header(s_id, d_id, ox_id)))
+    stall_window = lanes.window(WINDOW_BLOCKS)
+
+    # Phase 1: rounds of smallest tracked frames back to back on every lane, every key in one
+    # set, so that lookups wait for the one before and for its write
+    rounds = 30
+    target = next(index for index in range(topmodel.SETS) if index not in used)
+    taken = set()
+    keys = [[(s_id, d_id, ox_for_set(lane, s_id, d_id, target, taken))
+             for s_id, d_id in ((0x010100 + lane, 0x020100 + n) for n in range(rounds))]
+            for lane in range(4)]
+    lanes.align()
+    for n in range(rounds):
+        for lane in range(4):
+            s_id, d_id, ox_id = keys[lane][n]
+            lanes.frame(lane, sized_frame(rng, 28, header(s_id, d_id, ox_id)), idles=0)
+        lanes.align()
+    lanes.idle(160)
+
+    segment = Segment(case, lanes, shared_gaps=True)
+    segment.run_lanes(capture_writes())
+    base = segment.place()
+
+    case.start(base, segment.length, 0, at_edge=3)
+    configure_capture(case)
+
+    # Give the scrubber every cycle in which no lookup enters, so the table pipeline never idles
+    case.write(TOP, topmodel.SCRUB_INTERVAL, 1)
+    case.sync()
+    top_run = TopRun()
+    out = top_run.events(segment_events(segment))
+    expect_records(case, out)
+
+    # Stop the link until the last largest frame has reached the lanes
+    case.note("stall")
+    case.op(OP_DROPS, value=DROPS_ALWAYS)
+    case.op(OP_HOUT_MODE, READY_STALL)
+    start, end = segment.window_lines(stall_window)
+    case.wait_line(base + start)
+    case.op(OP_HOUT_MODE, READY_ALWAYS)
+
+    # Let the link move before the drain may give up on records that the windows dropped
+    case.op(OP_WAIT_CORE, value=100)
+    case.drain(0, 30000, give_up=True)
+    case.op(OP_DROPS, value=DROPS_NONE)
+
+    case.note("lookups")
+    case.op(OP_WAIT_STIMULUS)
+    case.drain(1)
+
+    # Count what the windows dropped
+    drops = case.slot()
+    for _ in range(3):
+        case.slot()
+    sent = case.slot()
+    for lane in range(4):
+        case.read(lane_station(lane), lanemodel.FRAMES_DROPPED, 0, 0, capture=drops + lane)
+    case.read(TOP, topmodel.RECORDS_SENT, 0, 0, capture=sent)
+    case.op(OP_WAIT_RESPONSES, value=20000)
+    case.op(OP_CHECK_DROPS, drops, 0)
+    case.op(OP_CHECK_RECORDS_SENT, sent)
+    case.end()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "xtag": build_xtag,
     "resets": build_resets,
     "wrap": build_wrap,
+    "fec": build_fec,
+    "windows": build_windows,
 }
 
 
