@@ -88,7 +88,7 @@ $(LANE)/final.sig: $(LANE)/route.odb flow/igr_lane/setup.tcl flow/igr_lane/final
 $(LANE)/final.odb: $(LANE)/final.sig
 	$(call layout,flow/igr_lane/final.tcl,$(LANE)/final.log)
 
-$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb ;
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.json: $(LANE)/final.odb ;
 
 $(LANE)/final.gds: $(LANE)/final.odb flow/merge_gds.py
 	$(call merge_gds,$(LANE),$(KIT_GDS),$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef))
@@ -132,21 +132,21 @@ $(TOP)/place.odb: $(TOP)/place.sig
 	$(call layout,flow/igr_top/place.tcl,$(TOP)/place.log)
 
 # Top clock trees
-$(TOP)/clock.sig: $(TOP)/place.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/setup.tcl flow/igr_top/clock.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+$(TOP)/clock.sig: $(TOP)/place.odb $(LANE)/views/igr_lane_SS.lib $(LANE)/final.json flow/igr_top/setup.tcl flow/igr_top/clock.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(TOP)/clock.odb: $(TOP)/clock.sig
 	$(call layout,flow/igr_top/clock.tcl,$(TOP)/clock.log)
 
 # Top routing and repair on extracted wires
-$(TOP)/route.sig: $(TOP)/clock.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/setup.tcl flow/igr_top/route.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+$(TOP)/route.sig: $(TOP)/clock.odb $(LANE)/views/igr_lane_SS.lib $(LANE)/final.json flow/igr_top/setup.tcl flow/igr_top/route.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(TOP)/route.odb: $(TOP)/route.sig
 	$(call layout,flow/igr_top/route.tcl,$(TOP)/route.log)
 
 # Top fill, final database and GDS, with the routed lane merged in
-$(TOP)/final.sig: $(TOP)/route.odb $(LANE)/views/igr_lane_SS.lib flow/igr_top/setup.tcl flow/igr_top/final.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+$(TOP)/final.sig: $(TOP)/route.odb $(LANE)/views/igr_lane_SS.lib $(LANE)/final.json flow/igr_top/setup.tcl flow/igr_top/final.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(TOP)/final.odb: $(TOP)/final.sig
@@ -176,6 +176,8 @@ check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --block igr_top --def $(TOP)/place.def --lef $(LANE)/views/igr_lane.lef
 	$(PYTHON) scripts/check_floorplan.py --block igr_lane --def tests/cases/floorplan_bad/igr_lane.def \
 	  --expect tests/cases/floorplan_bad/expected.txt
+	$(PYTHON) scripts/check_floorplan.py --block igr_top --def tests/cases/floorplan_bad/igr_top.def \
+	  --lef $(LANE)/views/igr_lane.lef --expect tests/cases/floorplan_bad/expected_top.txt
 
 # Constraints and taps of each placed level
 early: early-lane early-top
@@ -188,3 +190,25 @@ early-top: $(TOP)/place.odb
 
 clean:
 	rm -rf $(LANE) $(TOP)
+
+# Sign-off of every level, then the project's own checks
+# Each step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STEPS = \
+  "$(SIGNOFF) run signoff/igr_lane.toml --record" \
+  "$(SIGNOFF) run signoff/igr_top.toml --record" \
+  "$(MAKE) --no-print-directory check-floorplan" \
+  "$(PYTHON) scripts/check_stage.py --block igr_lane --stage final" \
+  "$(PYTHON) scripts/check_stage.py --block igr_top --stage final" \
+  "$(MAKE) --no-print-directory scan-shift" \
+  "$(MAKE) --no-print-directory four-state" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory clock-tree" \
+  "$(MAKE) --no-print-directory equiv"
+
+.PHONY: signoff
+signoff: final views pictures
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if eval "$$step"; then echo "--- passed"; else echo "--- FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]

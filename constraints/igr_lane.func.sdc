@@ -43,6 +43,12 @@ set from_top [get_ports {ring_in_valid ring_in_data[*] scan_in[*]}]
 set_input_delay {*}$outside -max [expr {0.7 * $core_period}] $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
+# Leave the scan inputs' setup untimed in functional mode
+# They reach only the SI pins of the chains' first flops, which ignore them while scan_en is low.
+# Hold stays timed here, so that the layout's repairs also cover the shift mode, whose setup has
+# the whole 10 ns period.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Capture ready
 # The lane offers the next line right after the edge that takes one, so cap_ready is used
 # unregistered. The top drives it from a register of its merge above the capture pins.

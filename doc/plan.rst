@@ -505,6 +505,28 @@ reset synchronizers. Their timing exceptions are kept to the pointer and data pa
 FIFOs, each with a written reason in the constraints. Clock gates are ICG cells behind the
 ``clock_gate`` wrapper with their test enable on ``scan_en``.
 
+Two exceptions lie inside one clock, both on scan ports in the functional mode. The shift mode
+times both paths in full.
+
+.. list-table:: Exceptions inside one clock
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - exception
+     - reason
+     - proof
+   * - lane, setup from ``scan_in`` untimed in ``func`` (hold stays timed)
+     - ``scan_in`` reaches only the SI pins of the chains' first flops, which take SI only while
+       ``scan_en`` is high
+     - the lane's equivalence proof (``make equiv`` and the sign-off equivalence check) holds
+       ``scan_en`` at 0 with ``scan_in`` free, and finds every output equal to the RTL, which
+       reads no ``scan_in``
+   * - top, paths to ``scan_out`` untimed in ``func``
+     - ``scan_out`` has a defined value only while shifting, and the core chains end in the east
+       lane, the block's width from their pins
+     - the RTL ties ``scan_out`` low, so the functional specification gives it no value, and the
+       equivalence proof with ``scan_en`` at 0 leaves it out
+
 Resets
 ======
 

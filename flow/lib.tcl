@@ -12,6 +12,23 @@ proc run_hook {name} {
   return ""
 }
 
+# Repair slew, load and fanout with the functional mode's case analysis lifted
+# A constant net has no slew, so the scan enable and test mode trees would else keep all their
+# loads on one driver, and repairs would size their cells down with no limit.
+proc repair_limits {} {
+  global slew_margin cap_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Report slew, load and fanout violations with the case analysis lifted
+proc report_limits {file} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # Count the markers of a detailed routing report
 proc count_markers {report} {
   if {![file exists $report]} { return 0 }
@@ -278,6 +295,50 @@ proc delay_clock_pin {iterm name master x y} {
   return $net
 }
 
+# Delay the lanes' taps by buffers in front of them until every lane pin is within the tolerance
+# of the latest, then the register tap until the top's flops are clocked within its tolerance of
+# the lanes' own flops, at the slow corner
+proc balance_clock_taps {lanes lane_mean estimate} {
+  global delay_buffer tap_tolerance register_tolerance register_tap
+  set block [ord::get_db_block]
+  set latest [tcl::mathfunc::max {*}[lmap lane $lanes { pin_arrival $lane/clk_core }]]
+  foreach lane $lanes {
+    set added 0
+    set tap [$block findInst clock_tap_$lane]
+    set location [lmap value [$tap getLocation] { ord::dbu_to_microns $value }]
+    while {[pin_arrival $lane/clk_core] < $latest - $tap_tolerance && $added < 20} {
+      delay_clock_pin [$tap findITerm A] [free_name clock_delay_$lane] $delay_buffer {*}$location
+      incr added
+      uplevel #0 $estimate
+    }
+    puts [format "%s: clock pin at %.1f ps after %d delay buffers, latest %.1f ps" \
+      $lane [pin_arrival $lane/clk_core] $added $latest]
+  }
+
+  set register_pins {}
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    if {![get_property [get_property $pin instance] is_macro]} { lappend register_pins $pin }
+  }
+  set register_mean [mean_arrival $register_pins]
+  set tap [$block findInst clock_tap_registers]
+  set added 0
+  while {$register_mean < $latest + $lane_mean - $register_tolerance && $added < 20} {
+    delay_clock_pin [$tap findITerm A] [free_name clock_delay_registers] $delay_buffer {*}$register_tap
+    incr added
+    uplevel #0 $estimate
+    set register_mean [mean_arrival $register_pins]
+  }
+  puts [format "top flops: mean arrival %.1f ps after %d delay buffers, lane flops about %.1f ps" \
+    $register_mean $added [expr {$latest + $lane_mean}]]
+}
+
+# First name of the form PREFIX_N that no instance has
+proc free_name {prefix} {
+  set block [ord::get_db_block]
+  for {set index 0} {[$block findInst ${prefix}_$index] ne "NULL"} {incr index} {}
+  return ${prefix}_$index
+}
+
 # Take the SRAMs' clock pins off their nets before the tree is built
 # The tree builder would give them a macro tree of its own, clocked well apart from the
 # registers that they talk to, so they are hung on the register tree once it stands.
@@ -362,16 +423,51 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Insertion range and skew of a clock at one corner, without the derates, in ps
-# With blocks, their own trees count as their library gives them.
-proc clock_spread {clock corner} {
-  with_output_to_variable text { report_clock_latency -clock $clock -corner $corner -include_internal_latency -digits 1 }
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> early late]} {
-      return [list $early $late [expr {$late - $early}]]
-    }
+# Earliest and latest clock arrival at the flops of a clock, in ps, at the slow and the fast corner
+# Macros are left out. With the derates unset, the latest arrival over the corners is the slow
+# corner's and the earliest is the fast corner's.
+proc register_spread {clock} {
+  set slow {}
+  set fast {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || ![regexp {^(SDFH|DFF)} [get_property $inst ref_name]]} continue
+    lappend slow [get_property $pin arrival_max_rise]
+    lappend fast [get_property $pin arrival_min_rise]
   }
-  error "no latency of $clock at $corner"
+  return [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+}
+
+# Flop arrivals inside a hardened block after its clock pin, from its final figures: slow early
+# and late, fast early and late
+proc block_clock_figures {path} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  regexp {"ss_clock_ps": \[([-0-9.]+), ([-0-9.]+)} $text -> slow_early slow_late
+  regexp {"ff_clock_ps": \[([-0-9.]+), ([-0-9.]+)} $text -> fast_early fast_late
+  return [list $slow_early $slow_late $fast_early $fast_late]
+}
+
+# Flop arrivals of a clock over the top and the hardened blocks that it clocks through a pin
+proc block_register_spread {clock blocks figures} {
+  set spread [register_spread $clock]
+  foreach name $blocks {
+    set pin [get_pins $name/$clock]
+    set slow [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    lassign $spread slow_early slow_late fast_early fast_late
+    lassign $figures inner_slow_early inner_slow_late inner_fast_early inner_fast_late
+    set spread [list [expr {min($slow_early, $slow + $inner_slow_early)}] [expr {max($slow_late, $slow + $inner_slow_late)}] \
+      [expr {min($fast_early, $fast + $inner_fast_early)}] [expr {max($fast_late, $fast + $inner_fast_late)}]]
+  }
+  return $spread
+}
+
+# Figures of a clock range: earliest, latest and their difference
+proc spread_figure {early late} {
+  return [format {[%.1f, %.1f, %.1f]} $early $late [expr {$late - $early}]]
 }
 
 # Net on a cell's output pin, made if the pin is open

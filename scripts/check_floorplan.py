@@ -44,6 +44,7 @@ TARGETS = {
         "chains": 9,
         "setting_chains": None,
         "halo": "lane_halo",
+        "outline": {"ratio": 2.5, "tolerance": 0.25, "partition": "igr_lane", "count": 4, "channel": 12.0},
         "pins": [
             (r"rx_(data|valid)", "bottom", 0.0, 1.0),
             (r"(hin_|hout_|clk_host$|rst_host_n$)", "top", 0.25, 0.75),
@@ -400,6 +401,35 @@ def feeds(first, second, net_of, loads, masters):
     return False
 
 
+def check_outline(target, layout, sizes, failures):
+    outline = target.get("outline")
+    if not outline:
+        return
+    print("checking outline and partition channels")
+    x0, y0, x1, y1 = layout.die
+    ratio = (x1 - x0) / (y1 - y0)
+    print(f"  outline {x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.2f}:1")
+    if abs(ratio - outline["ratio"]) > outline["tolerance"]:
+        failures.add("outline", f"the outline is {ratio:.2f}:1, not about {outline['ratio']}:1")
+    partitions = sorted((component["at"][0], name) for name, component in layout.components.items()
+                        if component["master"] == outline["partition"] and component["at"])
+    if len(partitions) != outline["count"]:
+        failures.add("outline", f"{len(partitions)} placed partitions, not {outline['count']}")
+        return
+    width, height = sizes[outline["partition"]]
+    rows = {round(layout.components[name]["at"][1], 3) for _, name in partitions}
+    if len(rows) != 1:
+        failures.add("outline", "the partitions do not stand in one row")
+    south = min(rows) - y0
+    if south > outline["channel"] + 1e-6:
+        failures.add("outline", f"the partitions stand {south:.2f} um above the south edge")
+    for (left, left_name), (right, right_name) in zip(partitions, partitions[1:]):
+        channel = right - (left + width)
+        print(f"  channel {left_name} to {right_name}: {channel:.3f} um")
+        if channel > outline["channel"] + 1e-6:
+            failures.add("channels", f"{channel:.3f} um between {left_name} and {right_name}, over {outline['channel']} um")
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -429,6 +459,7 @@ def main():
     check_macros(layout, sizes, blocks, float(settings.get(target["halo"], "0")), failures)
     check_pins(target, layout, failures)
     check_utilization(target, settings, layout, sizes, blocks, failures)
+    check_outline(target, layout, sizes, failures)
     check_chains(target, settings, layout, failures)
 
     failures.summary()

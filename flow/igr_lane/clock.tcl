@@ -26,8 +26,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold at both corners, then the setup that hold buffers took
+# Repair slew and load, setup, then hold at both corners, then the setup that hold buffers took
 estimate_parasitics -placement
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -41,15 +42,12 @@ report_clock_skew -digits 1 > $build/clock.skew.txt
 report_clock_latency -digits 1 > $build/clock.latency.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/clock.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/clock.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/clock.electrical.txt
+report_limits $build/clock.electrical.txt
 
-# Measure insertion and skew without the derates
+# Measure insertion and skew at the flops without the derates
 unset_timing_derate
-set figures {}
-foreach scene $repair_corners {
-  lassign [clock_spread clk_core $scene] early late skew
-  lappend figures [string tolower $scene]_clock_ps [format {[%.1f, %.1f, %.1f]} $early $late $skew]
-}
+lassign [register_spread clk_core] slow_early slow_late fast_early fast_late
+set figures [list ss_clock_ps [spread_figure $slow_early $slow_late] ff_clock_ps [spread_figure $fast_early $fast_late]]
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 report_stage clock $figures

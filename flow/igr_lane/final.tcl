@@ -17,16 +17,13 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/final.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/final.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final.electrical.txt
+report_limits $build/final.electrical.txt
 report_clock_latency -digits 1 > $build/final.latency.txt
 
-# Measure insertion and skew without the derates
+# Measure insertion and skew at the flops without the derates
 unset_timing_derate
-set figures {}
-foreach scene $repair_corners {
-  lassign [clock_spread clk_core $scene] early late skew
-  lappend figures [string tolower $scene]_clock_ps [format {[%.1f, %.1f, %.1f]} $early $late $skew]
-}
+lassign [register_spread clk_core] slow_early slow_late fast_early fast_late
+set figures [list ss_clock_ps [spread_figure $slow_early $slow_late] ff_clock_ps [spread_figure $fast_early $fast_late]]
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 report_stage final [concat $figures [list router_markers [count_markers $build/route.drc.rpt] unrouted_nets [count_unrouted]]]

@@ -97,6 +97,10 @@ set control [concat cap_valid cap_ready cap_first cap_last \
 set_io_pin_constraint -pin_names $control -region top:[expr {$middle - 9}]-[expr {$middle + 9}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
 
+# Swap the flops for their scan twins
+# The swap makes new instances, so it comes before the regions that take registers in.
+swap_scan_flops scan_en
+
 # Keep the port registers of the ring and of the lane input beside their pins
 # Their budgets leave the lane under 200 ps, which a register drawn toward its loads would
 # spend on wire behind a small port buffer.
@@ -104,8 +108,5 @@ guide_registers ring_input [list $west [expr {$north - 20}] [expr {$west + 30}] 
   {ring_in_data_port* ring_in_valid_port*}
 guide_registers lane_input [list [expr {$west + 40}] $south [expr {$west + 110}] [expr {$south + 8.64}]] \
   {rx_data_port* rx_valid_port*}
-
-# Swap the flops for their scan twins
-swap_scan_flops scan_en
 
 save_stage floorplan

@@ -33,7 +33,13 @@ puts [format "global route: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, overflow mar
 # Route in detail
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
 
-# Repair on extracted wires and route the repairs
+# Repair slew and load on extracted wires, then timing, and route the repairs
+extract_parasitics -for_timing
+global_route -start_incremental
+repair_limits
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
 run_hook routed
 global_connect
 
@@ -41,8 +47,8 @@ global_connect
 extract_parasitics -for_timing
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/route.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route.electrical.txt
-set markers [count_markers $build/route.drc.rpt]
+report_limits $build/route.electrical.txt
 set faults [run_hook wiring]
-report_stage route [list overflow $overflow router_markers $markers wiring_faults [expr {$faults eq "" ? 0 : $faults}] unrouted_nets [count_unrouted]]
+report_stage route [list overflow $overflow router_markers [count_markers $build/route.drc.rpt] \
+  wiring_faults [expr {$faults eq "" ? 0 : $faults}] unrouted_nets [count_unrouted]]
 save_stage route

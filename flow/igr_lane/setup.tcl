@@ -27,7 +27,9 @@ set scan_chains 8
 set scan_band 5.4
 set sync_first_stage {\.first(\\?\[[0-9]+\\?\])?($|\$)}
 
-# Placement
+# Placement, with slew and load margins kept for sign-off's own extraction
+set slew_margin 15
+set cap_margin 15
 set place_density 0.72
 
 # Clock tree

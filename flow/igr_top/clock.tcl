@@ -21,8 +21,8 @@ foreach iterm [$core_net getITerms] {
 
 # Place the trunk from the corner pin up the west margin and east along the channel
 # The west margin holds no rows, so the first buffer stands in the rows below the lanes and
-# drives the whole climb to the channel. Along the channel a buffer stands above each lane's
-# clock pin, which the trunk's wide wires carry the 173 um between them.
+# drives the whole climb to the channel. Along the channel one buffer stands above each lane's
+# clock pin, and wide wires carry the 173 um from one to the next.
 set net [add_clock_buffer clock_trunk_0 $trunk_buffer 3.0 1.5 $core_net]
 set trunk_nets [list $net]
 set net [add_clock_buffer clock_trunk_1 $trunk_buffer 3.0 $trunk_row $net]
@@ -51,7 +51,7 @@ set register_net [add_clock_buffer clock_tap_registers $tap_buffer {*}$register_
 foreach iterm $core_loads { $iterm connect $register_net }
 detailed_placement
 global_connect
-puts "trunk: [expr {$index}] buffers, taps for [llength $lanes] lanes and [llength $core_loads] top registers"
+puts "trunk: $index buffers, taps for [llength $lanes] lanes and [llength $core_loads] top registers"
 
 # Estimate clock wires on M5, where the trees' trunks run
 set_wire_rc -clock -layer M5
@@ -68,43 +68,13 @@ estimate_parasitics -placement
 run_hook clock_tree
 
 # Read the lane's own insertion at the slow corner
-set source [open build/igr_lane/final.json]
-regexp {"ss_clock_ps": \[([-0-9.]+), ([-0-9.]+)} [read $source] -> lane_early lane_late
-close $source
+lassign [block_clock_figures build/igr_lane/final.json] lane_early lane_late
 set lane_mean [expr {($lane_early + $lane_late) / 2.0}]
 
-# Delay the register tap, then the west lane taps, until every lane's registers and the top's
-# own are clocked together at the slow corner
+# Delay the register tap, then the west lane taps, until every lane's flops and the top's own
+# are clocked together at the slow corner
 unset_timing_derate
-set register_pins {}
-foreach pin [all_registers -clock_pins -clock clk_core] {
-  if {![get_property [get_property $pin instance] is_macro]} { lappend register_pins $pin }
-}
-set register_mean [mean_arrival $register_pins]
-set lane_arrivals [lmap lane $lanes { pin_arrival $lane/clk_core }]
-set latest [tcl::mathfunc::max {*}$lane_arrivals]
-set step 0
-while {$register_mean - $lane_mean < $latest - $tap_tolerance && $step < 20} {
-  set tap_input [[$block findInst clock_tap_registers] findITerm A]
-  delay_clock_pin $tap_input clock_delay_registers_$step $delay_buffer {*}$register_tap
-  incr step
-  estimate_parasitics -placement
-  set register_mean [mean_arrival $register_pins]
-}
-set target [expr {$register_mean - $lane_mean}]
-foreach lane $lanes {
-  set step 0
-  set tap [$block findInst clock_tap_$lane]
-  set location [lmap value [$tap getLocation] { ord::dbu_to_microns $value }]
-  while {[pin_arrival $lane/clk_core] < $target - $tap_tolerance && $step < 20} {
-    delay_clock_pin [$tap findITerm A] clock_delay_${lane}_$step $delay_buffer {*}$location
-    incr step
-    estimate_parasitics -placement
-  }
-  puts [format "%s: clock pin at %.1f ps after %d delay buffers, target %.1f ps" \
-    $lane [pin_arrival $lane/clk_core] $step $target]
-}
-puts [format "top registers: mean arrival %.1f ps, lane registers %.1f ps after their pin" $register_mean $lane_mean]
+balance_clock_taps $lanes $lane_mean {estimate_parasitics -placement}
 detailed_placement
 global_connect
 
@@ -113,8 +83,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold at both corners, then the setup that hold buffers took
+# Repair slew and load, setup, then hold at both corners, then the setup that hold buffers took
 estimate_parasitics -placement
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -128,17 +99,16 @@ report_clock_skew -digits 1 > $build/clock.skew.txt
 report_clock_latency -digits 1 > $build/clock.latency.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/clock.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/clock.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/clock.electrical.txt
+report_limits $build/clock.electrical.txt
 
-# Measure insertion and skew without the derates, with the lanes' pins at the slow corner
+# Measure insertion and skew at the flops without the derates, the lanes' own flops included
 unset_timing_derate
 set figures [list lane_pins_ss_ps [format {[%s]} [join [lmap lane $lanes { format %.1f [pin_arrival $lane/clk_core] }] ", "]]]
-foreach scene $repair_corners {
-  foreach clock {clk_core clk_host} {
-    lassign [clock_spread $clock $scene] early late skew
-    lappend figures [string tolower $scene]_${clock}_ps [format {[%.1f, %.1f, %.1f]} $early $late $skew]
-  }
-}
+lassign [block_register_spread clk_core $lanes [block_clock_figures build/igr_lane/final.json]] \
+  slow_early slow_late fast_early fast_late
+lappend figures ss_clk_core_ps [spread_figure $slow_early $slow_late] ff_clk_core_ps [spread_figure $fast_early $fast_late]
+lassign [register_spread clk_host] slow_early slow_late fast_early fast_late
+lappend figures ss_clk_host_ps [spread_figure $slow_early $slow_late] ff_clk_host_ps [spread_figure $fast_early $fast_late]
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 report_stage clock $figures

@@ -54,11 +54,6 @@ set y [expr {$strip_south + ($strip_height - 84.0) / 2}]
 put_macro [lindex $table 0] [expr {$middle - $fifo_width / 2 - $table_gap - 33.25}] $y MY
 put_macro [lindex $table 1] [expr {$middle + $fifo_width / 2 + $table_gap}] $y R0
 
-# Keep the trigger sequencer and the trigger's port registers at the east end, beside their pins
-set east [expr {$die_width - $core_margin}]
-guide_registers trigger [list [expr {$east - $trigger_width}] $strip_south $east $north] \
-  {u_record.u_trigger.* u_record.u_merge.trig_pin_q* u_record.u_merge.trig_prev_q*}
-
 # Cut the rows around the macros and place taps
 # Rows left in the channels between lanes are too short for a tap, so they are dropped.
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -107,6 +102,12 @@ set_io_pin_constraint -pin_names {trig_in trig_out} -region right:[expr {$strip_
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
 
 # Swap the flops for their scan twins
+# The swap makes new instances, so it comes before the region that takes registers in.
 swap_scan_flops scan_en
+
+# Keep the trigger sequencer and the trigger's port registers at the east end, beside their pins
+set east [expr {$die_width - $core_margin}]
+guide_registers trigger [list [expr {$east - $trigger_width}] $strip_south $east $north] \
+  {u_record.u_trigger.* u_record.u_merge.trig_pin_q* u_record.u_merge.trig_prev_q*}
 
 save_stage floorplan

@@ -46,7 +46,7 @@ global_placement -timing_driven -density $place_density
 # Buffer the ports and repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_limits
 
 # Legalize, repair setup with placement wires, and legalize the repairs
 detailed_placement
@@ -65,7 +65,7 @@ check_supplies
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/place.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/place.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place.electrical.txt
+report_limits $build/place.electrical.txt
 check_setup -verbose > $build/place.check_setup.txt
 report_stage place
 save_stage place

@@ -16,6 +16,20 @@ foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 set overflow [count_markers $build/route.congestion.rpt]
 
+# Even out the clock taps again on global routes, which find the trunk slower than placement did
+estimate_parasitics -global_routing
+lassign [block_clock_figures build/igr_lane/final.json] lane_early lane_late
+unset_timing_derate
+set reroute {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+balance_clock_taps [instances_of igr_lane] [expr {($lane_early + $lane_late) / 2.0}] $reroute
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
+
 # Repair setup and hold at both corners on global routes
 estimate_parasitics -global_routing
 read_sdc $sdc_func
@@ -33,7 +47,26 @@ puts [format "global route: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, overflow mar
 # Route in detail
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
 
-# Repair on extracted wires and route the repairs
+# Even out the clock taps once more on extracted wires, and route the delay buffers
+# The routed trunk comes out slower than both estimates, mostly toward the east lane.
+set_propagated_clock [all_clocks]
+unset_timing_derate
+extract_parasitics -for_timing
+global_route -start_incremental
+balance_clock_taps [instances_of igr_lane] [expr {($lane_early + $lane_late) / 2.0}] {extract_parasitics -for_timing}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# Repair slew and load on extracted wires, then timing, and route the repairs
+extract_parasitics -for_timing
+global_route -start_incremental
+repair_limits
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
 run_hook routed
 global_connect
 
@@ -41,8 +74,8 @@ global_connect
 extract_parasitics -for_timing
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/route.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route.electrical.txt
-set markers [count_markers $build/route.drc.rpt]
+report_limits $build/route.electrical.txt
 set faults [run_hook wiring]
-report_stage route [list overflow $overflow router_markers $markers wiring_faults [expr {$faults eq "" ? 0 : $faults}] unrouted_nets [count_unrouted]]
+report_stage route [list overflow $overflow router_markers [count_markers $build/route.drc.rpt] \
+  wiring_faults [expr {$faults eq "" ? 0 : $faults}] unrouted_nets [count_unrouted]]
 save_stage route

@@ -34,7 +34,9 @@ set host_chain 8
 set scan_band 5.4
 set sync_first_stage {\.first(\\?\[[0-9]+\\?\])?($|\$)}
 
-# Placement
+# Placement, with slew and load margins kept for sign-off's own extraction
+set slew_margin 15
+set cap_margin 15
 set place_density 0.60
 
 # Clock trunk and trees
@@ -44,7 +46,7 @@ set trunk_width *3
 set trunk_spacing *2
 set trunk_layers M6-M7
 set tap_buffer BUFx12f_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
 set trunk_row 172.0
 set tap_row 168.5
 set register_tap {345.0 175.0}
@@ -52,7 +54,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set tap_tolerance 8.0
+set tap_tolerance 12.0
+set register_tolerance 30.0
 
 # Repair after the trees, at the slow and the fast corner
 set repair_corners {SS FF}
