@@ -38,7 +38,7 @@ clock: $(LANE)/clock.odb $(TOP)/clock.odb
 route: $(LANE)/route.odb $(TOP)/route.odb
 final: $(LANE)/final.gds $(TOP)/final.gds
 views: $(LANE)/views/igr_lane.lef
-pictures: $(LANE)/place.png $(TOP)/place.png $(LANE)/final.png $(TOP)/final.png
+pictures: $(LANE)/place.png $(TOP)/place.png $(LANE)/final.png $(TOP)/final.png $(LANE)/final_small.png $(TOP)/final_small.png
 lane: $(LANE)/counts.json $(LANE)/final.gds $(LANE)/views/igr_lane.lef
 top: $(TOP)/counts.json $(TOP)/final.gds
 
@@ -169,6 +169,13 @@ $(LANE)/final.png: $(LANE)/final.odb flow/picture.tcl
 
 $(TOP)/final.png: $(TOP)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ PICTURE_LEFS=$(LANE)/views/igr_lane.lef $(call picture,flow/picture.tcl,$@)
+
+# Thumbnails of the routed blocks, for the README and the run records
+$(LANE)/final_small.png: $(LANE)/final.odb flow/picture.tcl
+	PICTURE_WIDTH=360 PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$@)
+
+$(TOP)/final_small.png: $(TOP)/final.odb flow/picture.tcl
+	PICTURE_WIDTH=720 PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ PICTURE_LEFS=$(LANE)/views/igr_lane.lef $(call picture,flow/picture.tcl,$@)
 
 # Floorplan and scan targets, on the placed blocks and on a bad case that must fail
 check-floorplan: $(LANE)/place.odb $(TOP)/place.odb

@@ -15,7 +15,9 @@ read_def $def
 
 # Write a picture about 800 pixels wide, cells and macros without the power grid
 # A wide block is drawn at 0.2 um a pixel all the same, because the viewer leaves out
-# cells smaller than about a pixel.
+# cells smaller than about a pixel. PICTURE_WIDTH sets the width of a thumbnail instead.
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {min($width / 800.0, 0.2)}] \
+set resolution [expr {min($width / 800.0, 0.2)}]
+if {[info exists ::env(PICTURE_WIDTH)]} { set resolution [expr {$width / double($::env(PICTURE_WIDTH))}] }
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $png
