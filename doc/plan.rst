@@ -590,7 +590,7 @@ Scan
 ====
 
 Scan is full, on SDFH flops, which only have QN, so the chains invert. The lane has eight chains
-of about 1,500 flops each (12,000 scan flops, estimated). At the top, core chain i (i = 0 to 7)
+of 1,990 or 1,991 flops (15,923 scan flops). At the top, core chain i (i = 0 to 7)
 runs through the top's own core flops and then through chain i of ``u_lane0`` to ``u_lane3``.
 Chain 8 holds the ``clk_host`` flops. ``scan_out`` is tied low in the RTL, and the flow stitches
 the chains by location after a first global placement. A shift simulation through every chain
@@ -615,12 +615,16 @@ it. ``clk_host`` serves only the host logic in the north centre.
      - 650 ps
    * - insertion inside the partition, from its clock port
      - 380 ps
-   * - top trunk, corner pin to the farthest partition pin
-     - 270 ps
+   * - top trunk, corner pin to every partition pin
+     - 650 ps less the partition's own insertion
    * - skew within a partition
      - 60 ps
    * - skew across the block
      - 120 ps
+
+The first plan gave the trunk 270 ps. About 770 um of routed trunk came to 359 to 366 ps at SS in
+run r05, since the west taps are delayed to the east one, so the partition keeps 380 ps but needs
+only its measured 208 to 239 ps. The corner pin then reaches every flop within 605 ps at SS.
 
 Port budgets count from the mean clock arrival at the block's registers, which is where the block's
 tree is balanced with the PHY's tree and with the other instance. The insertion and skew figures
@@ -637,27 +641,32 @@ Floorplan
      - size
      - contents
    * - lane
-     - 151 x 151 um
-     - 10,800 um2 of cells and 3,370 um2 of macros at 62%
+     - 160.92 x 160.92 um
+     - 12,438 um2 of cells after scan swap at 62%, and 4,860 um2 of macros with their halos
    * - top
-     - 650 x 260 um
-     - four partitions in a row 5 um above the south edge with 12 um channels, north strip 92 um
-       high
+     - 690.12 x 270.00 um
+     - four partitions in a row 4.99 um above the south edge with 11.98 um channels, north strip
+       of 92 um
 
-The lane's cells are 12,000 scan flops at 0.36 um2 (4,320 um2) and 64,000 other cells at about
-0.10 um2 (6,400 um2), about 10,800 um2. Its macros are four 256x64 of 16.72 x 42.0 um (2,809 um2)
-and two 128x64 of 8.36 x 33.6 um (562 um2). At 62% the outline is (10,800 + 3,370) / 0.62 =
-22,850 um2, a square of 151 um. The outline is fixed at RTL freeze.
+The outlines are fixed at RTL freeze from the synthesized netlists of commit a2f5127. The lane
+holds 75,332 cells, 15,923 of them flops, at 14 match terms, and its cells take 12,438 um2 once
+every flop is a scan flop. Its macros are four 256x64 of 16.72 x 42.0 um and two 128x64 of 8.36 x
+33.6 um, 4,860 um2 with their 2.16 um halos. The core is the square of 12,438 / 0.62 + 4,860 =
+24,921 um2, rounded up to 1.08 um (4 rows): 158.76 um, and the die adds 1.08 um on each side. The
+cells then fill 61.8% of the rows at placement and 65.2% after clock tree, repair and routing.
+The early estimate of 12,000 flops, and with it the 151 um outline, was low.
 
-The top is 5 + 4 x 151 + 3 x 12 + 5 = 650 um wide and 5 + 151 + 12 + 92 = 260 um high, 5:2. The
-north strip is 92 um so that an 84 um high 256x256 macro fits with its halos.
+The top holds 39,432 cells of its own. It is 4.99 + 4 x 160.92 + 3 x 11.98 + 5.52 = 690.12 um
+wide, with each partition on the 0.048 um track pitch of M5 so that the router reaches every
+partition pin, and 4.99 + 160.92 + 12 + 92.1 = 270 um high, 2.56:1. The north strip is 92 um so
+that an 84 um high 256x256 macro fits with its halos.
 
 Lane macros
 -----------
 
 The two FEC buffer macros sit stacked on the south edge about 25 um in from the west edge, pins
 facing east toward the syndrome and Forney logic (MY). They stay out of the west column, where
-their 67.2 um would add to the capture pair's 84 um and exceed the 151 um outline. The capture
+their 67.2 um would add to the capture pair's 84 um and crowd the outline. The capture
 macros sit in two stacked pairs at the north-west and north-east corners. The west pair is
 mirrored (MY) and the east pair is in R0, so every pin faces the centre. The syndrome, array,
 Chien and Forney logic fills the south half, the transcode and framer the middle, and the match
@@ -793,12 +802,12 @@ Risks
    * - header bus and Chien update in one region
      - match bank in the north centre, Chien in the south half
    * - east partition the full width from the clock pin
-     - top trunk along the strip, 270 ps to the farthest partition pin
+     - top trunk along the strip, west taps delayed to the east one on extracted wires
    * - cell count
      - counted at the first synthesis, ``MATCH_TERMS`` set then
    * - macro timing and power
      - rest on typical-only models, so macro paths keep margin at the slow corner
 
-No synthesis, layout or bench run has been made for this plan. Cell counts, areas and powers
-above are estimates. Slack, insertion delay, skew, IR drop, the Vt mix, chain lengths and the bench
-figures will come from their runs, which are recorded in runs/.
+The unit cell counts in this plan are estimates. The measured figures (cells, outlines, slack,
+insertion delay, skew, power, IR drop, the Vt mix, chain lengths and the bench figures) come from
+the runs recorded in runs/.

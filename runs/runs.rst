@@ -77,5 +77,38 @@ Runs
      - 39,432 synthesized, 51,762 placed
      - 7,453 um2
 
-Slack is at the slow corner with placement wires and ideal clocks. Cell area is that of the
-standard cells in the rows, without macros. No level has been routed yet.
+   * - r04
+     - lane
+     - GDS, sign-off
+     - -0.6 ps (sign-off), +1.7 ps (flow)
+     - -0.6 ps
+     - +5.3 ps (sign-off)
+     - 4 global markers, cleared
+     - 0
+     - 90,235 placed
+     - 13,535 um2
+   * - r05
+     - lane
+     - GDS, SIGNOFF PASS
+     - +5.1 ps (sign-off)
+     - 0
+     - +7.9 ps (sign-off)
+     - 6 global markers, cleared
+     - 0
+     - 75,332 synthesized, 90,537 placed
+     - 13,617 um2
+   * - r05
+     - top
+     - GDS, sign-off failed
+     - +7.3 ps (flow), -6.0 ps (narrow sign-off)
+     - 0 (flow)
+     - +2.5 ps (flow, FF), -12.7 ps (narrow sign-off)
+     - 164 to 249 global markers, cleared
+     - 0
+     - 39,432 synthesized, 53,686 placed
+     - not recorded
+
+Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
+is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
+global routing, which detailed routing cleared. DRC counts the router's markers. Cell area is
+that of the standard cells in the rows, without macros.

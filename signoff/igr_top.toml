@@ -90,6 +90,17 @@ reason = "rst_host_n asserts asynchronously and is released by reset synchronize
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains after placement"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["hin_data[46]", "hin_data[47]"]
+reason = "bits 47:46 of a configuration flit are reserved and ignored, as the interface specification states"
+
+# Registers that synthesis restructured
+[[retimed]]
+registers = ["u_record.u_merge.*"]
+reason = "synthesis restructures the merge's candidate and bound registers; the equivalence proof of the top's last netlist against the RTL (make equiv) covers them"
