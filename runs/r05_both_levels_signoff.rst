@@ -85,17 +85,19 @@ Bench, coverage, mutants, crossings, grid and lvs passed.
 Causes and what follows.
 
 * Bits 47:46 of a configuration flit are reserved and ignored, as the interface specification
-  states. They are now listed as unread inputs with that reason.
+  states. They are now listed as unread inputs with that reason, and a structure check of its
+  own then passed.
 * The lanes' assertions fire at the first clock edge of the gate-level runs, before the top's
   lane reset register has taken the reset. Its power-up value is random there, so the
   assertions' ``disable iff`` does not yet hold, while in the RTL runs it starts at 0. The
   assertions need a qualifier that holds them off until the first reset. This is an RTL change
   (assertions only), and the lane is signed off again after it.
 * The top stitches its core chains into ``u_lane0``'s scan inputs, where the RTL connects the
-  top's ports. These pins are now listed as rewired by scan. The equivalence proof of the top's
-  routed netlist against the RTL (``make equiv``), with ``scan_en`` held at 0, passed in 49 s.
+  top's ports. The sign-off configuration can list rewired ports but not a block's pins, so
+  the miss stays in the pending list. The equivalence proof of the top's routed netlist against
+  the RTL (``make equiv``), with ``scan_en`` held at 0, passed in 49 s.
 * Synthesis restructured the merge's candidate and bound registers. The same proof covers them,
-  and they are now listed as retimed.
+  and they are now listed as retimed, which no run has judged yet.
 * OpenROAD's check_placement stops with a vector range error on the top's database, whose rows
   are cut around the four partitions. The layout tool's own check_placement on the same
   database reports no fault. This stands in as a tool fault.
