@@ -991,12 +991,23 @@ module lane_capture
   endfunction
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (pending_count < (PENDING_BITS + 1)'(PENDING_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) pending_count == (PENDING_BITS + 1)'(queue_tail - queue_final));
-  assert property (@(posedge clk) disable iff (!rst_n) pending_head == (PENDING_DEPTH'(1) << queue_final[PENDING_BITS-1:0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && (line_valid || desc_write)));
-  assert property (@(posedge clk) disable iff (!rst_n) flight_valid |-> !(spare_valid && !take));
-  assert property (@(posedge clk) disable iff (!rst_n) line_allocate |-> room);
+  // Hold them off until the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) queue_push |-> (queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) queue_push |-> (pending_count < (PENDING_BITS + 1)'(PENDING_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pending_count == (PENDING_BITS + 1)'(queue_tail - queue_final));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pending_head == (PENDING_DEPTH'(1) << queue_final[PENDING_BITS-1:0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(read_issue && (line_valid || desc_write)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) flight_valid |-> !(spare_valid && !take));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) line_allocate |-> room);
+`endif
 
 endmodule

@@ -231,7 +231,18 @@ module lane_lock
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !(track_push && track_count == 3'(TRACK_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(stat_valid && track_count == 3'd0));
+  // Hold them off until the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(track_push && track_count == 3'(TRACK_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(stat_valid && track_count == 3'd0));
+`endif
 
 endmodule

@@ -431,7 +431,18 @@ module lane_xcode
   endfunction
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) done_valid |-> (emit_left <= 3'd1));
-  assert property (@(posedge clk) disable iff (!rst_n) block_done |-> !done_valid);
+  // Hold them off until the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) done_valid |-> (emit_left <= 3'd1));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) block_done |-> !done_valid);
+`endif
 
 endmodule
