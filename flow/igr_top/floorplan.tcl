@@ -110,4 +110,15 @@ set east [expr {$die_width - $core_margin}]
 guide_registers trigger [list [expr {$east - $trigger_width}] $strip_south $east $north] \
   {u_record.u_trigger.* u_record.u_merge.trig_pin_q* u_record.u_merge.trig_prev_q*}
 
+# Keep each lane's reset pipeline register in the channel beside the lane's reset pin
+# The lane leaves the top 150 ps of the period on this path. The name's brackets are escaped.
+foreach name [instances_of igr_lane] {
+  set index [string index $name end]
+  set pin [[[$block findInst $name] findITerm rst_core_n] getBBox]
+  set x [ord::dbu_to_microns [$pin xCenter]]
+  set y [ord::dbu_to_microns [$pin yMax]]
+  guide_registers reset_$name [list [expr {$x - 8}] [expr {$y + 2.5}] [expr {$x + 8}] [expr {$y + 11}]] \
+    [list [format {lane_rst_n?\[%s?\]*} $index]]
+}
+
 save_stage floorplan

@@ -60,10 +60,11 @@ detailed_route -output_drc $build/route.drc.rpt -verbose 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
-# Repair slew and load on extracted wires, then timing, and route the repairs
+# Repair slew, load and hold on extracted wires, then timing, and route the repairs
 extract_parasitics -for_timing
 global_route -start_incremental
 repair_limits
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
