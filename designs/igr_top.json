@@ -83,7 +83,8 @@
       "+test=resets",
       "+test=wrap",
       "+test=fec",
-      "+test=windows"
+      "+test=windows",
+      "+test=restarts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -72,7 +72,6 @@ package igr_top_bench_pkg;
   longint unsigned core_edge;
   longint unsigned host_edge;
   longint unsigned driven_at [STIMULUS_LINES];
-  int unsigned core_resets;
 
   // Timestamp offset after a preset
   longint unsigned ts_offset;

@@ -60,12 +60,15 @@ module igr_top_hout_sink (
   longint unsigned latency_largest;
   longint unsigned pending_latency;
 
-  // Order of committed records
+  // Order of committed records, compared only within one stretch between core resets and presets
   bit have_last;
   longint unsigned last_stamp;
   int unsigned last_rank;
   int unsigned last_epoch;
   int unsigned presets;
+  int unsigned epoch;
+  int unsigned epochs_after_beat;
+  int unsigned pending_epoch;
   bit abort_allowed;
   int core_lost_phase;
 
@@ -108,6 +111,9 @@ module igr_top_hout_sink (
     have_last = 1'b0;
     last_epoch = 0;
     presets = 0;
+    epoch = 0;
+    epochs_after_beat = 0;
+    pending_epoch = 0;
     abort_allowed = 1'b0;
     core_lost_phase = -1;
     ready_mode = READY_ALWAYS;
@@ -334,14 +340,14 @@ module igr_top_hout_sink (
 
   // Check that committed records keep timestamp order
   function automatic void check_order(input logic [63:0] first_word, input logic [63:0] second_word,
-                                      input bit frame);
+                                      input bit frame, input int unsigned record_epoch);
     longint unsigned stamp;
     int unsigned rank;
     bit fired;
     stamp = first_word[47:0];
     fired = !frame && first_word[57:56] == 2'd2;
     rank = frame ? int'(second_word[63:62]) : 4;
-    if (have_last && last_epoch == core_resets + presets) begin
+    if (have_last && last_epoch == record_epoch) begin
       if (stamp_difference(stamp, last_stamp) < 0) begin
         bench_fail($sformatf("record at %012h follows one at %012h", stamp, last_stamp));
       end
@@ -350,7 +356,7 @@ module igr_top_hout_sink (
       end
     end
     have_last = 1'b1;
-    last_epoch = core_resets + presets;
+    last_epoch = record_epoch;
     last_stamp = stamp;
     if (!fired) begin
       last_rank = rank;
@@ -389,7 +395,7 @@ module igr_top_hout_sink (
     assert (pending_words[0][59:48] >= 12'd18 || !pending_words[1][50])
       else bench_fail($sformatf("frame record %016h of %0d bytes is tracked", pending_words[0],
                                 pending_words[0][59:48]));
-    check_order(pending_words[0], pending_words[1], 1'b1);
+    check_order(pending_words[0], pending_words[1], 1'b1, pending_epoch);
     if (pending_latency > latency_largest) begin
       latency_largest = pending_latency;
     end
@@ -466,8 +472,9 @@ module igr_top_hout_sink (
       end
       pending_ok = take_expected(reason, found);
       pending_reason = reason;
+      pending_epoch = epoch + presets;
       pending_latency = 0;
-      if (pending_ok && expected[record_first[found]][64 + META_STAMP]) begin
+      if (pending_ok && expected[record_first[found]][64 + META_STAMP] && epochs_after_beat == 0) begin
         pending_latency = core_edge - driven_at[expected[record_first[found]][95:64]];
       end
       if (!pending_ok && keep_going) begin
@@ -483,7 +490,7 @@ module igr_top_hout_sink (
       if (expected[record_first[found]][64 + META_CALIBRATE]) begin
         calibrate(found);
       end
-      check_order(words[0], 64'd0, 1'b0);
+      check_order(words[0], 64'd0, 1'b0, epoch + presets);
     end
 
     if (kind == 4'd2) begin
@@ -618,10 +625,19 @@ module igr_top_hout_sink (
       finalize_pending();
       in_record = 1'b0;
       word_count = 0;
+      epoch = epoch + epochs_after_beat;
+      epochs_after_beat = 0;
     end
     if (which[RESET_CORE]) begin
       abort_allowed = !which[RESET_HOST];
       core_lost_phase = current_phase;
+
+      // Count records that end in the beat on offer in the stretch before a core reset alone
+      if (!which[RESET_HOST] && hout_valid === 1'b1) begin
+        epochs_after_beat = epochs_after_beat + 1;
+      end else begin
+        epoch = epoch + 1;
+      end
     end
     drop_mode = DROPS_UNTIL_MATCH;
     droppable_phase = current_phase;
@@ -664,6 +680,8 @@ module igr_top_hout_sink (
       for (int unsigned position = 0; position < 4; position++) begin
         take_word(hout_data[64 * position +: 64], filling);
       end
+      epoch = epoch + epochs_after_beat;
+      epochs_after_beat = 0;
       if (beat_armed && in_record && words[0][63:60] == 4'd1 && record_beat == beat_target) begin
         beat_armed = 1'b0;
         beat_hit = 1'b1;

@@ -148,7 +148,6 @@ module igr_top_tb;
     rst_host_n = 1'b0;
     core_edge = 0;
     host_edge = 0;
-    core_resets = 0;
     ts_offset = 0;
     ts_calibrating = 1'b0;
     preset_value = 0;
@@ -219,7 +218,6 @@ module igr_top_tb;
     u_sink.note_reset(which);
     if (which[RESET_CORE]) begin
       rst_core_n = 1'b0;
-      core_resets = core_resets + 1;
       ts_offset = 0;
     end
     if (which[RESET_HOST]) begin

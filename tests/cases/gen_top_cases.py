@@ -1883,6 +1883,63 @@ def build_windows(seed):
     return case
 
 
+def build_restarts(seed):
+    """Core reset alone at points spread over live traffic, each followed by a new stretch checked whole."""
+    case = Case("restarts", seed)
+    rng = case.rng
+    rounds = 8
+    start_run(case, 20000)
+
+    for index in range(rounds + 1):
+        case.scrambler = [0] * 4
+        lanes = Lanes(case)
+        lanes.preamble()
+        for lane in range(4):
+            fill_traffic(lanes, lane, nvme_traffic(rng, lane), lanes.tx[lane].slots + 480, 6, 300)
+        lanes.align()
+        lanes.idle(100)
+        segment = Segment(case, lanes)
+        segment.run_lanes(capture_writes())
+        segment.place()
+
+        # Start the stretch at timestamp 1, with noise on the lanes and a read held through the reset
+        if index == 0:
+            case.start(segment.base, segment.length, index, at_edge=3)
+        else:
+            case.op(OP_STOP_STIMULUS)
+            case.op(OP_NOISE, value=1)
+            case.read(TOP, topmodel.TOP_ID_REV, topmodel.TOP_ID_VALUE)
+            case.start(segment.base, segment.length, index, at_edge=3)
+            case.op(OP_RESET_RELEASE, CORE, RESET_PS)
+            case.op(OP_CHECK_FIRST_TAKE, value=9)
+            case.op(OP_NOISE, value=0)
+        configure_capture(case)
+        case.sync()
+        first_sof = min(segment.base + r.captured[0].sof_cycle for r in segment.results if r.captured)
+        case.check_line(first_sof - LANE_LATENCY)
+        top_run = TopRun()
+        out = top_run.events(segment_events(segment, first_phase=index))
+        expect_records(case, out)
+
+        # Reset in this round's share of the span from the last preamble codewords to the last record
+        if index < rounds:
+            start = first_sof - 300
+            width = (segment.base + segment.length - start) // rounds
+            point = start + index * width + rng.randrange(width)
+            case.note("reset at", point - segment.base)
+            case.wait_line(point)
+            case.op(OP_RANDOM_RESET, CORE, mask=20)
+
+    # Run the last stretch to its end and check its counters from zero
+    case.op(OP_WAIT_STIMULUS)
+    case.drain(rounds)
+    counter_reads(case, segment)
+    top_reads(case, top_run)
+    case.op(OP_WAIT_RESPONSES, value=20000)
+    case.end()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "xtag": build_xtag,
@@ -1890,6 +1947,7 @@ BUILDERS = {
     "wrap": build_wrap,
     "fec": build_fec,
     "windows": build_windows,
+    "restarts": build_restarts,
 }
 
 
