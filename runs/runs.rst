@@ -107,6 +107,26 @@ Runs
      - 0
      - 39,432 synthesized, 53,686 placed
      - not recorded
+   * - r06
+     - lane
+     - GDS, SIGNOFF PASS
+     - +5.1 ps (sign-off)
+     - 0
+     - +7.9 ps (sign-off)
+     - 6 global markers, cleared
+     - 0
+     - 75,332 synthesized, 90,537 placed
+     - 13,617 um2
+   * - r06
+     - top
+     - GDS, sign-off failed on IR drop
+     - +9.8 ps (sign-off)
+     - 0
+     - +1.4 ps (sign-off)
+     - 164 global markers, cleared
+     - 0
+     - 39,432 synthesized, 54,398 placed
+     - 7,610 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
