@@ -86,8 +86,24 @@ lanes' supply pins 33 mV (4.7%), where each lane's 113 mA comes in over M7 and M
 21.6 um. The next grid has the lane's 5.4 um pitch on M5 and M6 and 10.8 um on M7 to M9. A first
 build of it had 240 V6 cut-spacing markers where an M7 strap covered the end of lane 0's M6
 supply pins by 24 nm. With the M7 straps 2.8 um or more from every pin end, the top routed with
-no marker, setup +1.6 ps and hold +10.5 ps in the flow. Its sign-off is not yet run, and the
-scripts of this run keep the first grid.
+no marker, setup +1.6 ps and hold +10.5 ps in the flow, and a narrow sign-off (power, ir)
+gave 2.22% on VDD, now only at the host FIFO's register files. There, the file that stood
+against a single pair of M5 straps dropped 15.6 mV and the others 11 mV. The files now stand
+21.6 um apart, four strap pitches, at the same place against the straps, so that two pairs cross
+each one 1.7 um and 7.1 um from its west edge, and the floorplan stops where fewer cross. On
+the floorplan of this run it stops at the FIFO's word 0, which one pair crosses. That layout
+routed with no marker, setup +2.9 ps and hold +11.0 ps in the flow.
+
+Narrow sign-off of that layout (``--only power,ir,grid,routing``)::
+
+    PASS  grid         7 of 7 items passed, 1086 s
+    PASS  power        4 of 4 items passed, 1675 s
+    ir: VDD 1.59%, VSS 1.77% of the supply (at most 2), from the solver's own reports
+
+The ir and routing checks had not printed their verdicts when this record was written; the
+drops above are read from the solver's reports in the check's folder.
+
+The whole top run on this grid is not yet done, and DRC, LVS and timing have not been run on it.
 
 A midway trunk buffer between each pair of lanes was tried on the same floorplan. Sign-off then
 gave setup +3.7 ps at SS (``scan_in[6]``) and hold +2.5 ps at FF (``trig_in``), with hold from

@@ -40,12 +40,17 @@ foreach name [instances_of igr_lane] {
 }
 
 # Place the host FIFO macros in a row at the north edge centre, pins facing west
+# Each stands at the same place against the M5 supply straps, whose first VDD strap is centred
+# at fifo_strap_x, so that two pairs cross it well inside its edges. A file crossed by one pair
+# dropped 2.2% (r06).
 set fifo [instances_of fakeregfile_128x64]
-set fifo_width [expr {[llength $fifo] * 8.36 + ([llength $fifo] - 1) * $fifo_gap}]
-set x [expr {$middle - $fifo_width / 2}]
+set fifo_pitch [expr {8.36 + $fifo_gap}]
+set fifo_width [expr {([llength $fifo] - 1) * $fifo_pitch + 8.36}]
+set x [expr {$middle - $fifo_width / 2 + $fifo_strap_inset - $fifo_strap_x}]
+set x [expr {$fifo_strap_x - $fifo_strap_inset + $strap_pitch * round($x / $strap_pitch)}]
 foreach name $fifo {
   put_macro $name $x [expr {$north - 33.6}] R0
-  set x [expr {$x + 8.36 + $fifo_gap}]
+  set x [expr {$x + $fifo_pitch}]
 }
 
 # Place the exchange tables on both sides of the FIFO row, pins facing the tagger between them
@@ -60,6 +65,27 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
   -halo_width_x $lane_halo -halo_width_y $lane_halo -row_min_width 14
 
 source flow/igr_top/pdn.tcl
+
+# Check that two M5 straps of each supply cross every host FIFO macro
+set block [ord::get_db_block]
+foreach name $fifo {
+  set box [[$block findInst $name] getBBox]
+  foreach net_name {VDD VSS} {
+    set centres {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} { continue }
+        if {[$shape xMin] > [$box xMin] && [$shape xMax] < [$box xMax] &&
+            [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+          lappend centres [expr {[$shape xMin] + [$shape xMax]}]
+        }
+      }
+    }
+    set found [llength [lsort -unique $centres]]
+    if {$found < 2} { error "$name: $found $net_name straps on M5 cross it, 2 needed" }
+  }
+}
+puts "supply straps: two or more of each net on M5 across every host FIFO macro"
 
 # Place each lane input pin on the south edge straight below the lane's own pin
 set block [ord::get_db_block]

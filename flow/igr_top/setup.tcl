@@ -17,7 +17,10 @@ set strip_height 92.0
 set core_margin 1.08
 set macro_halo 2.16
 set lane_halo 2.16
-set fifo_gap 14.0
+set fifo_gap 13.24
+set strap_pitch 5.4
+set fifo_strap_x 1.572
+set fifo_strap_inset 1.7
 set table_gap 20.0
 set trigger_width 40.0
 set tap_distance 25
