@@ -98,10 +98,12 @@ Narrow sign-off of that layout (``--only power,ir,grid,routing``)::
 
     PASS  grid         7 of 7 items passed, 1086 s
     PASS  power        4 of 4 items passed, 1675 s
-    ir: VDD 1.59%, VSS 1.77% of the supply (at most 2), from the solver's own reports
+    FAIL  ir           2 of 3 items passed, 2829 s
+            fail pending/*: nothing fails under the pending row igr_top:ir: remove the row
 
-The ir and routing checks had not printed their verdicts when this record was written; the
-drops above are read from the solver's reports in the check's folder.
+Both drop items passed, at 1.59% on VDD and 1.77% on VSS, and the third item only reports that
+the pending row no longer matches a miss. The row stays until a whole run judges the layout. The
+routing check of the same run was stopped unfinished at the session's end.
 
 The whole top run on this grid is not yet done, and DRC, LVS and timing have not been run on it.
 
