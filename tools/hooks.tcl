@@ -2,7 +2,11 @@
 
 # Keep a buffer at every port, as sign-off asks for one at each port that switches
 proc hook_place {} {
+  global area_per_period
   set_opt_config -keep_port_buffers 1
+  if {[info exists area_per_period]} {
+    set_opt_config -area_per_period $area_per_period
+  }
 }
 proc hook_clock {} {
   set_opt_config -keep_port_buffers 1
