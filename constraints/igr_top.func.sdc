@@ -74,6 +74,11 @@ set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[8]}]
 # core chains end in the east lane, the block's width away from their pins at the west end.
 set_false_path -to [get_ports {scan_out[*]}]
 
+# Leave the chain hops into the lanes untimed for setup in functional mode
+# Each core chain runs on from the top's last flop into the first scan flop of a lane, whose SI pin
+# is ignored while scan_en is low. The lane's own constraints leave scan_in untimed the same way.
+set_false_path -setup -through [get_pins {u_lane*/scan_in[*]}]
+
 # Bound the crossings between the core and host clocks to one core period
 # The clocks are asynchronous: Gray pointers and held FIFO words cross through synchronizers,
 # so only the wire skew between bits counts, and hold has no meaning across them.

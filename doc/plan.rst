@@ -505,7 +505,7 @@ reset synchronizers. Their timing exceptions are kept to the pointer and data pa
 FIFOs, each with a written reason in the constraints. Clock gates are ICG cells behind the
 ``clock_gate`` wrapper with their test enable on ``scan_en``.
 
-Two exceptions lie inside one clock, both on scan ports in the functional mode. The shift mode
+Three exceptions lie inside one clock, all on scan paths in the functional mode. The shift mode
 times both paths in full.
 
 .. list-table:: Exceptions inside one clock
@@ -526,6 +526,12 @@ times both paths in full.
        lane, the block's width from their pins
      - the RTL ties ``scan_out`` low, so the functional specification gives it no value, and the
        equivalence proof with ``scan_en`` at 0 leaves it out
+   * - top, setup through the lanes' ``scan_in`` pins untimed in ``func`` (hold stays timed)
+     - each core chain runs on from the top's last chain flop into a lane's first scan flop, whose
+       SI pin is read only while ``scan_en`` is high
+     - the top's equivalence proof (``make equiv``) holds ``scan_en`` at 0 and finds every output
+       equal to the RTL, in which the lanes' ``scan_in`` come from the top's ``scan_in`` ports and
+       not from the chain ends
 
 Resets
 ======

@@ -42,6 +42,9 @@ set slew_margin 15
 set cap_margin 15
 set place_density 0.60
 
+# Let placement repair spend area for speed, as the top's rows are little more than a tenth full
+set area_per_period 20
+
 # Clock trunk and trees
 set macro_clock_pins {clk wclk rclk}
 set trunk_buffer BUFx24_ASAP7_75t_L
