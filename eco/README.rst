@@ -102,6 +102,14 @@ Frames open across a marked codeword are captured as aborted and compared line b
 stays locked with no slip through both runs of four marks, where three true failures would have
 made it slip.
 
+``make eco-top-bench`` builds the top-level testbench in Verilator on the patched lane files in
+``build/eco/rtl`` and the unchanged top RTL. It runs every top run with ``+revision=eco`` on the
+vectors in ``tests/cases/top_eco``, which ``gen_top_cases.py --revision eco`` writes, stops at the
+first failure and leaves the logs in ``build/eco/top_bench``. The ECO vectors expect the same
+records as the base vectors, because the threshold is at its reset value whenever traffic runs.
+The wrap run checks the written threshold and then writes it back to 15. Only the scripts of the
+resets and wrap runs change, where they read ``LANE_ID_REV`` or write ``DEG_THRESHOLD``.
+
 Size
 ----
 

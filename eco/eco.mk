@@ -48,3 +48,37 @@ eco-bench: $(ECO_BENCH)/Vigr_lane_tb
 	  grep -E "BENCH (PASS|FAIL)" $(ECO)/bench_$$run.log; \
 	  grep -q "BENCH PASS" $(ECO)/bench_$$run.log || { tail -20 $(ECO)/bench_$$run.log; exit 1; }; \
 	done
+
+# Top bench on the patched lane, the rest of the top as frozen
+ECO_TOP_BENCH  := $(ECO)/top_bench
+ECO_TOP_MODELS := $(wildcard tb/models/*.v)
+eco_top_key     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/igr_top.json"))["bench"]["$(1)"]))')
+eco_top_files  := $(shell $(PYTHON) scripts/design_files.py designs/igr_top.json)
+eco_top_frozen := $(filter-out $(eco_frozen),$(eco_top_files))
+eco_top_rtl    := $(foreach file,$(eco_top_files),$(if $(filter $(file),$(eco_frozen)),$(ECO)/$(file),$(file)))
+eco_top_tb     := $(call eco_top_key,files)
+eco_top_runs   := $(call eco_top_key,plusargs)
+
+.PHONY: eco-top-bench
+
+$(ECO_TOP_BENCH)/bench.sig: $(ECO)/rtl.sig $(eco_top_frozen) $(ECO_TOP_MODELS) $(eco_top_tb) designs/igr_top.json FORCE
+	$(call stamp,$(shell $(VERILATOR) --version))
+
+# Build the top bench with the patched lane files
+$(ECO_TOP_BENCH)/Vigr_top_tb: $(ECO)/rtl.stamp $(ECO_TOP_BENCH)/bench.sig
+	mkdir -p $(ECO_TOP_BENCH)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+	  --top-module igr_top_tb -Mdir $(ECO_TOP_BENCH) \
+	  $(eco_top_rtl) $(ECO_TOP_MODELS) $(eco_top_tb) > $(ECO_TOP_BENCH)/build.log 2>&1 \
+	  || { tail -30 $(ECO_TOP_BENCH)/build.log; exit 1; }
+	touch $@
+
+# Run every top run on the revision's vectors, and stop at the first failure
+eco-top-bench: $(ECO_TOP_BENCH)/Vigr_top_tb
+	@for plusarg in $(eco_top_runs); do \
+	  run=$${plusarg#+test=}; \
+	  echo "eco top bench: $$run"; \
+	  $< +revision=eco $$plusarg > $(ECO_TOP_BENCH)/$$run.log 2>&1; \
+	  grep -E "BENCH (PASS|FAIL)" $(ECO_TOP_BENCH)/$$run.log; \
+	  grep -q "BENCH PASS" $(ECO_TOP_BENCH)/$$run.log || { tail -20 $(ECO_TOP_BENCH)/$$run.log; exit 1; }; \
+	done

@@ -74,6 +74,7 @@ module igr_top_tb;
 
   // Run settings
   string test_name;
+  string revision;
   string case_path;
   int unsigned seed;
   real core_period_ns;
@@ -106,7 +107,18 @@ module igr_top_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
     void'(bench_random());
     host_start_ns = 0.1 + host_period_ns * real'(bench_random() % 1000) / 1000.0;
-    case_path = {"tests/cases/top/", test_name, "/"};
+
+    // Take the vectors of the lane revision under test
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
+    if (revision == "base") begin
+      case_path = {"tests/cases/top/", test_name, "/"};
+    end else if (revision == "eco") begin
+      case_path = {"tests/cases/top_eco/", test_name, "/"};
+    end else begin
+      bench_fail({"unknown revision ", revision});
+    end
   end
 
   // Generate the core clock from its period, on absolute edge times

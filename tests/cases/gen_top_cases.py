@@ -15,6 +15,7 @@ from model import stream  # noqa: E402
 from model import top as topmodel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "top"
+REVISION = "base"
 SCRIPT_NAME = "tests/cases/gen_top_cases.py"
 
 # Script operations of the bench
@@ -361,7 +362,7 @@ class Segment:
             lanemodel.Descrambler = lambda state=0, history=history: descrambler(history)
             try:
                 result = lanemodel.run_lane(self.streams[lane].cycles, (writes or {}).get(lane, ()),
-                                            match_terms)
+                                            match_terms, revision=REVISION)
             finally:
                 lanemodel.Descrambler = descrambler
             for warning in result.warnings:
@@ -988,7 +989,7 @@ def host_part(case, top_run, phase_base, earlier):
     case.op(OP_HOUT_MODE, READY_RANDOM, 350)
     case.op(OP_HIN_GAPS, value=500)
     for lane in range(4):
-        case.read(lane_station(lane), lanemodel.LANE_ID_REV, lanemodel.LANE_ID_VALUE)
+        case.read(lane_station(lane), lanemodel.LANE_ID_REV, lanemodel.LANE_ID_VALUES[REVISION])
         case.read(TOP, topmodel.HOST_STATUS, 0, 0xFFFFFF00)
     start, end = segment.window_lines(window_random)
     case.wait_line(base + start)
@@ -1047,7 +1048,7 @@ def config_registers(case, records_sent):
                  topmodel.HOST_STATUS: 0, 0x007: 0, 0x00B: 0, 0x00F: 0, 0x017: 0, 0x100: 0, 0x7FF: 0}
     for address, value in top_reset.items():
         case.read(TOP, address, value)
-    lane_reset = {lanemodel.LANE_ID_REV: lanemodel.LANE_ID_VALUE, lanemodel.LANE_CTRL: 0,
+    lane_reset = {lanemodel.LANE_ID_REV: lanemodel.LANE_ID_VALUES[REVISION], lanemodel.LANE_CTRL: 0,
                   lanemodel.FILTER: 0x18000, lanemodel.DEG_THRESHOLD: 15,
                   lanemodel.LOCK_STATUS: 2, lanemodel.FEC_LATENCY: 0, 0x006: 0, 0x007: 0, 0x011: 0,
                   0x0FF: 0, 0x7FF: 0}
@@ -1099,10 +1100,17 @@ def config_registers(case, records_sent):
         case.read(station, lanemodel.LANE_CTRL, 0)
         case.write(station, lanemodel.FILTER, 0xFFFFFFFF)
         case.read(station, lanemodel.FILTER, 0x18000 | select)
-        case.write(station, lanemodel.DEG_THRESHOLD, 0)
-        case.read(station, lanemodel.DEG_THRESHOLD, 15)
-        case.write(station, lanemodel.DEG_THRESHOLD, 0xFFFFFFF3)
-        case.read(station, lanemodel.DEG_THRESHOLD, 15)
+        threshold = lanemodel.Registers(terms, REVISION)
+        for value in (0, 0xFFFFFFF3):
+            case.write(station, lanemodel.DEG_THRESHOLD, value)
+            threshold.write(lanemodel.DEG_THRESHOLD, value)
+            case.read(station, lanemodel.DEG_THRESHOLD, threshold.read(lanemodel.DEG_THRESHOLD))
+
+        # Restore the threshold where it took the writes, since the later traffic runs at reset
+        if threshold.read(lanemodel.DEG_THRESHOLD) != lanemodel.DEG_THRESHOLD_RESET:
+            case.write(station, lanemodel.DEG_THRESHOLD, lanemodel.DEG_THRESHOLD_RESET)
+            case.read(station, lanemodel.DEG_THRESHOLD, lanemodel.DEG_THRESHOLD_RESET)
+
         for address in (lanemodel.LANE_ID_REV, lanemodel.LOCK_STATUS, lanemodel.FEC_LATENCY,
                         lanemodel.CW_TOTAL, lanemodel.FRAMES_GOOD, lanemodel.ORDERED_SETS, 0x011):
             case.write(station, address, 0xFFFFFFFF)
@@ -1633,8 +1641,8 @@ def build_resets(seed):
     # Each reset in every host cycle of a register read's round trip
     lane3_identity = case.packet(PACKET_READ, lane_station(3), lanemodel.LANE_ID_REV)
     case.note("crossing")
-    case.op(OP_CDC_RESET, HOST | 2 << 8, lanemodel.LANE_ID_VALUE, 0xFFFFFFFF, lane3_identity)
-    case.op(OP_CDC_RESET, CORE | 2 << 8, lanemodel.LANE_ID_VALUE, 0xFFFFFFFF, lane3_identity)
+    case.op(OP_CDC_RESET, HOST | 2 << 8, lanemodel.LANE_ID_VALUES[REVISION], 0xFFFFFFFF, lane3_identity)
+    case.op(OP_CDC_RESET, CORE | 2 << 8, lanemodel.LANE_ID_VALUES[REVISION], 0xFFFFFFFF, lane3_identity)
     case.end()
     return case
 
@@ -1952,10 +1960,17 @@ BUILDERS = {
 
 
 def main():
+    global CASES, REVISION
     parser = argparse.ArgumentParser(description="Write the top-level bench cases.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--revision", choices=lanemodel.REVISIONS, default="base",
+                        help="lane revision; eco writes tests/cases/top_eco")
     options = parser.parse_args()
+    REVISION = options.revision
+    if REVISION == "eco":
+        CASES = ROOT / "tests" / "cases" / "top_eco"
+    print(f"lane revision {REVISION}")
     for name in options.runs or BUILDERS:
         print(f"building {name}")
         case = BUILDERS[name](options.seed)
