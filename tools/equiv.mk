@@ -29,19 +29,19 @@ EQUIV_TOP_NETLIST = --connect 'u_lane0.scan_in=scan_in[7:0]'
 # Swap one gate of the top's synthesized netlist, which the proof must find
 EQUIV_BAD_SWAP = --swap AND2x2_ASAP7_75t_R=OR2x2_ASAP7_75t_R
 
-# equiv_prepare BLOCK NETLIST FOLDER REF_OPTIONS NETLIST_OPTIONS: write reference, netlist copy and job
+# equiv_prepare BLOCK NETLIST FOLDER REF_OPTIONS NETLIST_OPTIONS [DESIGN] [STAGES]: write reference, netlist copy and job
 define equiv_prepare
 	@test -f $(2) || { echo "equiv: $(2) is missing, run the flow to that stage first"; exit 1; }
 	@rm -rf $(3) && mkdir -p $(3)/in
 	@echo "equiv: reference of $(1) from its RTL, in $(3)/in/ref.v"
 	@$(GATESYN) ref --top $(1) $(4) --remove-port scan_out --threads $(EQUIV_THREADS) \
 	  $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(3)/in/ref.findings -o $(3)/in/ref.v \
-	  $(shell $(PYTHON) scripts/design_files.py designs/$(1).json) > $(3)/ref.log 2>&1 \
+	  $(shell $(PYTHON) scripts/design_files.py $(or $(6),designs/$(1).json)) > $(3)/ref.log 2>&1 \
 	  || { tail -20 $(3)/ref.log; exit 1; }
 	@$(PYTHON) tools/equiv.py netlist $(2) $(3)/in/net.v --top $(1) --remove-port scan_out $(5)
-	@$(PYTHON) tools/equiv.py job designs/$(1).json $(3)/job.yaml $(addprefix --lib ,$(EQUIV_LIBS)) \
+	@$(PYTHON) tools/equiv.py job $(or $(6),designs/$(1).json) $(3)/job.yaml $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(EQUIV_CONSTANTS) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY) \
-	  --hints build/$(1)/stages
+	  --hints $(or $(7),build/$(1)/stages)
 endef
 
 # equiv_run NAME FOLDER: run the job and pass on the exit of eqcheck, where only 0 is a proof
@@ -52,7 +52,7 @@ define equiv_run
 	  [ $$status -eq 0 ] || tail -12 eqcheck.out; exit $$status; }
 endef
 
-.PHONY: equiv equiv-synth equiv-bad equiv-lane equiv-top equiv-lane-synth equiv-top-synth
+.PHONY: equiv equiv-synth equiv-bad equiv-lane equiv-top equiv-lane-synth equiv-top-synth equiv-eco equiv-eco-bad
 
 # Hold eqcheck to two threads: the two levels go one after the other, also under -j
 .NOTPARALLEL: equiv equiv-synth
@@ -87,3 +87,17 @@ equiv-bad:
 	  $(PYTHON) $(CURDIR)/tools/equiv.py summary report.json --name "igr_top bad"; tail -12 eqcheck.out; \
 	  if [ $$status -eq 1 ]; then echo "equiv-bad: the swapped gate was found"; \
 	  else echo "equiv-bad: expected exit 1 (not equivalent), got $$status"; exit 1; fi; }
+
+# Lane ECO revision, edited layout against the patched RTL, with hints from its synthesis
+equiv-eco: build/eco/igr_lane/final.odb build/eco/igr_lane/synth.v
+	$(call equiv_prepare,igr_lane,build/eco/igr_lane/final.v,$(EQUIV_ROOT)/equiv_lane_eco,,,designs/igr_lane_eco.json,build/eco/igr_lane/stages)
+	$(call equiv_run,igr_lane eco,$(EQUIV_ROOT)/equiv_lane_eco)
+
+# Base lane's netlist against the patched RTL: passes only on a proof of difference (exit 1)
+equiv-eco-bad: build/eco/igr_lane/synth.v
+	$(call equiv_prepare,igr_lane,build/igr_lane/final.v,$(EQUIV_ROOT)/equiv_eco_bad,,,designs/igr_lane_eco.json,build/eco/igr_lane/stages)
+	@echo "equiv: proving the base lane against the ECO RTL in $(EQUIV_ROOT)/equiv_eco_bad"
+	@cd $(EQUIV_ROOT)/equiv_eco_bad && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  $(PYTHON) $(CURDIR)/tools/equiv.py summary report.json --name "igr_lane eco bad"; tail -12 eqcheck.out; \
+	  if [ $$status -eq 1 ]; then echo "equiv-eco-bad: the base lane was found to differ"; \
+	  else echo "equiv-eco-bad: expected exit 1 (not equivalent), got $$status"; exit 1; fi; }
