@@ -26,7 +26,7 @@ layout_common := flow/lib.tcl $(LAYOUT_HOOKS) tools/tools.mk
 # stamp: rewrite a stage's stamp when the content of its inputs changed
 stamp = @mkdir -p $(@D) && $(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(1)"
 
-.PHONY: all synth floorplan place clock route final views pictures check-floorplan early early-lane early-top lane top clean FORCE
+.PHONY: all synth floorplan place clock route final views pictures check-floorplan check-eco eco early early-lane early-top lane top clean FORCE
 FORCE:
 
 all: final views pictures check-floorplan
@@ -105,6 +105,65 @@ $(LANE)/views/igr_lane.lef: $(LANE)/views.sig
 	$(PYTHON) flow/open_pins.py $@
 
 $(LANE)/views/igr_lane_%.lib: $(LANE)/views/igr_lane.lef ;
+
+# Lane ECO: the degree-threshold revision, as edits of the routed lane
+ECO_LANE := $(ECO)/igr_lane
+
+$(eco_lane_rtl): $(ECO)/rtl.stamp ;
+
+# Synthesize the patched RTL, the reference of the revision's equivalence proofs
+$(ECO_LANE)/synth.sig: $(eco_lane_rtl) designs/igr_lane_eco.json $(SYNTH_SCRIPT) constraints/igr_lane.func.sdc tools/tools.mk FORCE
+	$(call stamp,$(shell $(SYNTH_TOOL)))
+
+$(ECO_LANE)/synth.v: $(ECO_LANE)/synth.sig
+	$(PYTHON) scripts/design_files.py designs/igr_lane_eco.json | tr ' ' '\n' > $(ECO_LANE)/files.f
+	SYNTH_TOP=igr_lane SYNTH_BLACKBOX="" SYNTH_RESETS="rst_core_n" SYNTH_DIR=$(ECO_LANE) \
+	SYNTH_SDC=constraints/igr_lane.func.sdc \
+	$(GATESYN) --run-record $(ECO_LANE)/synth.record.json $(SYNTH_SCRIPT) > $(ECO_LANE)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_LANE)/synth.log; exit 1; }
+
+# Edit, place and route the revision on the routed and filled lane
+$(ECO_LANE)/final.sig: $(LANE)/final.odb flow/igr_lane/setup.tcl flow/igr_lane/eco.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(ECO_LANE)/final.odb: $(ECO_LANE)/final.sig
+	export ECO_DIR=$(ECO_LANE); $(call layout,flow/igr_lane/eco.tcl,$(ECO_LANE)/eco.log)
+
+$(ECO_LANE)/final.def $(ECO_LANE)/final.v $(ECO_LANE)/final.json: $(ECO_LANE)/final.odb ;
+
+$(ECO_LANE)/final.gds: $(ECO_LANE)/final.odb flow/merge_gds.py
+	$(call merge_gds,$(ECO_LANE),$(KIT_GDS),$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef))
+
+# Views of the revision for the top, one corner a session
+$(ECO_LANE)/views.sig: $(ECO_LANE)/final.odb flow/igr_lane/setup.tcl flow/igr_lane/views.tcl flow/open_pins.py constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(ECO_LANE)/views/igr_lane.lef: $(ECO_LANE)/views.sig
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_BUILD=$(ECO_LANE); $(call layout,flow/igr_lane/views.tcl,$(ECO_LANE)/views/$$corner.log); \
+	done
+	$(PYTHON) flow/open_pins.py $@
+
+$(ECO_LANE)/views/igr_lane_%.lib: $(ECO_LANE)/views/igr_lane.lef ;
+
+# Top with the revision's lanes: the same layout, merged with the revised lane's GDS
+ECO_TOP := $(ECO)/igr_top
+
+$(ECO_TOP)/final.def: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final.def $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef flow/merge_gds.py
+	$(call merge_gds,$(ECO_TOP),$(KIT_GDS) $(ECO_LANE)/final.gds,$(KIT_LEFS) $(ECO_LANE)/views/igr_lane.lef $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_128x64.lef fakeram7_256x256.lef))
+
+# Hold the revision to its frozen parts and its cell budget, and see the check fail on a bad case
+check-eco: $(ECO_LANE)/final.odb
+	$(PYTHON) scripts/check_eco.py --start $(LANE)/final.def --final $(ECO_LANE)/final.def --limit 400
+	$(PYTHON) scripts/check_eco.py --start tests/cases/eco_bad/start.def --final tests/cases/eco_bad/final.def \
+	  --limit 2 --expect tests/cases/eco_bad/expected.txt
+
+eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds check-eco
 
 # Top synthesis, with the lane as a black box
 $(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/igr_top.func.sdc tools/tools.mk FORCE
@@ -210,10 +269,17 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory four-state" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-tree" \
-  "$(MAKE) --no-print-directory equiv"
+  "$(MAKE) --no-print-directory equiv" \
+  "$(SIGNOFF) run signoff/igr_lane_eco.toml --record" \
+  "$(SIGNOFF) run signoff/igr_top_eco.toml --record" \
+  "$(MAKE) --no-print-directory eco-bench" \
+  "$(MAKE) --no-print-directory eco-top-bench" \
+  "$(MAKE) --no-print-directory check-eco" \
+  "$(MAKE) --no-print-directory scan-shift-eco" \
+  "$(MAKE) --no-print-directory equiv-eco"
 
 .PHONY: signoff
-signoff: final views pictures
+signoff: final views pictures eco
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if eval "$$step"; then echo "--- passed"; else echo "--- FAILED"; failed=$$((failed + 1)); fi; \

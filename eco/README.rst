@@ -113,7 +113,8 @@ resets and wrap runs change, where they read ``LANE_ID_REV`` or write ``DEG_THRE
 Size
 ----
 
-Synthesis of the whole lane at the slow corner gives these counts.
+Synthesis of the whole lane at the slow corner gives these counts for the frozen RTL and the
+patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -124,15 +125,61 @@ Synthesis of the whole lane at the slow corner gives these counts.
      - ECO
      - Difference
    * - Cells
-     - 76,321
-     - 76,526
-     - +205
+     - 75,332
+     - 75,823
+     - +491
    * - Flops
-     - 15,862
-     - 15,866
+     - 15,923
+     - 15,927
      - +4
 
-Most of the difference in cells is the synthesis of the locator array moving with its new input,
-not logic of the ECO. Synthesized alone, ``lane_regs`` grows by 52 cells (4 of them flops), the
-compare with its OR takes 8 cells, and ``fec_ribm`` as a whole comes out 234 cells smaller. The
-ECO's own logic is therefore 56 gates and 4 flops.
+Most of the difference is synthesis restructuring the locator array and the register read mux
+around their new inputs, not logic of the ECO. The layout therefore does not take the patched
+netlist. The ECO's own logic is 55 gates and 4 flops, and it is edited into the routed lane by
+hand.
+
+Layout
+------
+
+``flow/igr_lane/eco.tcl`` opens the routed and filled base lane (``build/igr_lane/final.odb``)
+and edits it in place. The macros, the power grid, the pins and the clock tree stay as they are,
+and the clock tree's cells are held in place while the edits are legalized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Cells
+   * - Flit decode
+     - 24 gates on the inverted outputs of the lane's ring input register: a write to 0x003, a
+       read of 0x003 and a read of 0x000 at hop 1, and the write data and reset inverted
+   * - ``deg_threshold[3:0]``
+     - 4 SDFHx1 flops named as synthesis names them, and for each an inverter and an AO221 for the
+       write enable and the reset to 15, on the clock leaf and scan enable of
+       ``u_regs.capture_enable``, and inserted into its scan chain behind it
+   * - Read data
+     - 10 gates before the D pins of ``u_regs.ring_out_data[3:0]``, which return the threshold at
+       0x003 and the new ``LANE_ID_REV`` at 0x000
+   * - Compare and mark
+     - 13 gates: ``bm_length > deg_threshold`` as a majority chain on the flops' inverted outputs,
+       ANDed with ``result_valid`` and the reset and ORed into the D pin of ``result_mark``
+
+Gates that a register's D pin takes over, and the compare, are placed beside that register, and
+the others at the centre of the pins that they connect. The router then places and routes the
+changed cells and nets, and timing is repaired to 5 ps at both corners. The frozen lane has less
+hold margin at FF than the routed stage's 10 ps, so the repair works to 5 ps, which keeps it on
+the paths that the edits changed.
+
+``make eco`` runs the benches, synthesizes the patched RTL (the reference of the sign-off
+equivalence check), edits the lane, writes its GDS and views, merges the top's unchanged layout
+with the revised lane, and runs ``check-eco``. ``scripts/check_eco.py`` compares the two DEF files.
+It fails if the outline, pins, power grid, a macro or a clock tree cell changed, if a clock net
+lost a sink or a new clock net appeared, or if more than 400 cells were added, moved, resized or
+removed. Fill cells are not counted. ``tests/cases/eco_bad`` is a small bad case that must fail
+on each of these. ``make equiv-eco`` proves the edited netlist equal to the patched RTL, and
+``make scan-shift-eco`` shifts a pattern through every chain of it.
+
+The revision has its own sign-off configurations, ``signoff/igr_lane_eco.toml`` and
+``signoff/igr_top_eco.toml``, with the same locked limits. Each has a [frozen] table against the
+base layout and, for the lane, goals of at most 400 cells added and 400 moved.

@@ -14,7 +14,7 @@ scan_shift = $(PYTHON) scripts/scan_shift.py --work $(1) --simulator "$(call sim
 # xcheck WORK OPTIONS: run the top's four-state bench, with its file list in WORK
 xcheck = $(PYTHON) scripts/xcheck_run.py --work $(1) --simulator "$(call sim_rtl,$(1)/files.f,igr_top_xcheck_tb)" $(2)
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad scan-shift-eco four-state four-state-bad
 
 # Shift a pattern through every chain of each level's layout netlist
 scan-shift: scan-shift-lane scan-shift-top
@@ -24,6 +24,10 @@ scan-shift-lane:
 
 scan-shift-top:
 	$(call scan_shift,build/scan_top,--netlist $(scan_top_netlist) --block-netlist $(scan_lane_netlist))
+
+# Shift a pattern through every chain of the lane's ECO revision
+scan-shift-eco:
+	$(call scan_shift,build/scan_eco,--netlist build/eco/igr_lane/final.v)
 
 # Break lane chain 3 in copies of the netlist, once for the simulation and once for the trace
 scan-shift-bad:

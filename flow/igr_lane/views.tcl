@@ -1,6 +1,7 @@
 # Lane views for the top
 
 source flow/igr_lane/setup.tcl
+if {[info exists ::env(VIEW_BUILD)]} { set build $::env(VIEW_BUILD) }
 set view_corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views
