@@ -147,6 +147,10 @@ $(ECO_LANE)/views/igr_lane.lef: $(ECO_LANE)/views.sig
 
 $(ECO_LANE)/views/igr_lane_%.lib: $(ECO_LANE)/views/igr_lane.lef ;
 
+# Thumbnail of the revised lane, for its run records
+$(ECO_LANE)/final_small.png: $(ECO_LANE)/final.odb flow/picture.tcl
+	PICTURE_WIDTH=360 PICTURE_DEF=$(ECO_LANE)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$@)
+
 # Top with the revision's lanes: the same layout, merged with the revised lane's GDS
 ECO_TOP := $(ECO)/igr_top
 
@@ -163,7 +167,7 @@ check-eco: $(ECO_LANE)/final.odb
 	$(PYTHON) scripts/check_eco.py --start tests/cases/eco_bad/start.def --final tests/cases/eco_bad/final.def \
 	  --limit 2 --expect tests/cases/eco_bad/expected.txt
 
-eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds check-eco
+eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds $(ECO_LANE)/final_small.png check-eco
 
 # Top synthesis, with the lane as a black box
 $(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/igr_top.func.sdc tools/tools.mk FORCE

@@ -28,7 +28,7 @@ follow_edits
 proc eco_gate {name master inputs} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   foreach {pin input} $inputs { [$inst findITerm $pin] connect $input }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
@@ -89,11 +89,13 @@ for {set bit 0} {$bit < 4} {incr bit} {
 
 # Add the threshold register, reset to 15, on the clock leaf and scan enable of its chain neighbour
 # SDFHx1 has QN alone, so each bit is read through an inverter where the true value is needed.
+# The database keeps the brackets of register names escaped, and so must the new names, or the
+# DEF reads them as bus bits and sign-off loses their pins.
 set neighbour [$block findInst {u_regs.capture_enable$_SDFFE_PP0P_}]
 set clock_leaf [[$neighbour findITerm CLK] getNet]
 set scan_enable [[$neighbour findITerm SE] getNet]
 for {set bit 0} {$bit < 4} {incr bit} {
-  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] "u_regs.deg_threshold\[$bit\]\$_SDFFE_PP1P_"]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] "u_regs.deg_threshold\\\[$bit\\\]\$_SDFFE_PP1P_"]
   set threshold_n($bit) [odb::dbNet_create $block "eco_threshold_n_$bit"]
   [$flop findITerm QN] connect $threshold_n($bit)
   [$flop findITerm CLK] connect $clock_leaf
@@ -142,7 +144,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
     default { set next [eco_gate eco_read_data_$bit AND2x2 [list A $old B $keep]] }
   }
   $iterm connect $next
-  dict set anchors [$next getName] "u_regs.ring_out_data\[$bit\]\$_DFF_P_"
+  dict set anchors [string range [$next getName] 0 end-4] "u_regs.ring_out_data\[$bit\]\$_DFF_P_"
 }
 
 # Compare the locator length with the threshold on the flops' inverted outputs
@@ -219,7 +221,7 @@ check_supplies
 extract_parasitics -for_timing
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/final.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/final.hold.txt
-report_checks -path_delay max -through [get_nets eco_*] -digits 1 > $build/eco.paths.txt
+report_checks -path_delay max -through [get_nets eco_*_out] -digits 1 > $build/eco.paths.txt
 report_limits $build/final.electrical.txt
 set faults [run_hook wiring]
 report_stage final [list router_markers [count_markers $build/route.drc.rpt] \
