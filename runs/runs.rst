@@ -127,6 +127,26 @@ Runs
      - 0
      - 39,432 synthesized, 54,398 placed
      - 7,610 um2
+   * - r07
+     - lane
+     - GDS, SIGNOFF PASS (layout of r06)
+     - +5.1 ps (sign-off)
+     - 0
+     - +7.9 ps (sign-off)
+     - 6 global markers, cleared
+     - 0
+     - 75,332 synthesized, 90,537 placed
+     - 13,617 um2
+   * - r07
+     - top
+     - GDS, every check passed over a whole run and a rerun of levels, power and IR; three tool rows open
+     - +8.1 ps (sign-off)
+     - 0
+     - +0.6 ps (sign-off)
+     - 368 global markers, cleared
+     - 0
+     - 39,212 synthesized, 55,340 placed
+     - 7,779 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of

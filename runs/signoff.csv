@@ -13,18 +13,32 @@ igr_lane,setup_slack_ns,0.005122
 igr_lane,synth_cells,75332
 igr_lane,timed_endpoints,65920
 igr_lane,wire_length_um,524924
+igr_lane_eco,bench_codeword_cycles,136
+igr_lane_eco,bench_fec_latency_cycles,176
+igr_lane_eco,cell_area_um2,13624.1
+igr_lane_eco,core_area_um2,25204.7
+igr_lane_eco,die_area_um2,25895.2
+igr_lane_eco,excepted_endpoints,8
+igr_lane_eco,exceptions,5
+igr_lane_eco,hold_slack_ns,0.009203
+igr_lane_eco,period_ns,0.6896
+igr_lane_eco,power_mw,78.9119
+igr_lane_eco,setup_slack_ns,0.001154
+igr_lane_eco,synth_cells,75823
+igr_lane_eco,timed_endpoints,65936
+igr_lane_eco,wire_length_um,526505
 igr_top,bench_codeword_cycles,136
 igr_top,bench_fec_latency_cycles,176
-igr_top,cell_area_um2,7610.42
+igr_top,cell_area_um2,7778.85
 igr_top,core_area_um2,184263
 igr_top,die_area_um2,186332
-igr_top,excepted_endpoints,393
-igr_top,exceptions,17
-igr_top,hold_slack_ns,0.001411
+igr_top,excepted_endpoints,425
+igr_top,exceptions,18
+igr_top,hold_slack_ns,0.000598
 igr_top,max_delays_ns,0.6896
 igr_top,period_ns,0.6896
-igr_top,power_mw,412.638
-igr_top,setup_slack_ns,0.009774
-igr_top,synth_cells,39432
+igr_top,power_mw,97.4285
+igr_top,setup_slack_ns,0.00812
+igr_top,synth_cells,39212
 igr_top,timed_endpoints,45741
-igr_top,wire_length_um,682651
+igr_top,wire_length_um,715930
