@@ -181,5 +181,7 @@ on each of these. ``make equiv-eco`` proves the edited netlist equal to the patc
 ``make scan-shift-eco`` shifts a pattern through every chain of it.
 
 The revision has its own sign-off configurations, ``signoff/igr_lane_eco.toml`` and
-``signoff/igr_top_eco.toml``, with the same locked limits. Each has a [frozen] table against the
-base layout and, for the lane, goals of at most 400 cells added and 400 moved.
+``signoff/igr_top_eco.toml``, with the same locked limits. The lane's has a [frozen] table against
+the base layout and goals of at most 400 cells added and 400 moved. The top's own layout is that
+of the base revision, so its configuration takes the base DEF with a GDS merged with the revised
+lane, and has no [frozen] table, which would compare the layout with itself.

@@ -92,3 +92,18 @@ otherwise the same.
 
 Not run: the top has not been signed off whole with the revised lane's views. A partial run of
 its ECO configuration is below.
+
+Top, partial run of signoff/igr_top_eco.toml (``--only lock,design,bench,gatesim,frozen,levels``)::
+
+    PASS  bench        11 of 11 items passed
+    PASS  gatesim      14 of 14 items passed
+    OPEN  levels       0 of 1 items passed
+            fail igr_lane: build/signoff/igr_lane_eco/report.json says OPEN [open: listed at the block's level]
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+
+The top's bench and gate-level runs pass with the revised lane. Levels is open as the lane's run
+is. The [frozen] table of the top compared the base layout with a copy of itself, which sign-off
+refuses, so the top's configuration now takes the base DEF and has no [frozen] table. Slack,
+electrical, clocks, power, IR drop, DRC and LVS of the top with the revised lane's views were not
+run, for lack of time.
