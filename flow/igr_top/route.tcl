@@ -61,6 +61,9 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
 # Repair slew, load and hold on extracted wires, then timing, and route the repairs
+# Paths into the lanes meet hold by more here (lane_hold_uncertainty in setup.tcl).
+set lane_clock_pins [get_pins [lmap lane [instances_of igr_lane] { string cat $lane/clk_core }]]
+set_clock_uncertainty -hold $lane_hold_uncertainty $lane_clock_pins
 extract_parasitics -for_timing
 global_route -start_incremental
 repair_limits
@@ -70,6 +73,7 @@ global_route -end_incremental
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
 run_hook routed
 global_connect
+unset_clock_uncertainty -hold $lane_clock_pins
 
 # Check the wiring and report timing on extracted wires at both corners
 extract_parasitics -for_timing

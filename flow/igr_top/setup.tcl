@@ -70,6 +70,12 @@ set setup_margin 5
 set hold_margin 15
 set routed_hold_margin 10
 
+# Routed hold repair into the lanes asks for more, through the hold uncertainty at their clock pins
+# The flow's extraction finds the clock trunk to the lanes about 30 ps faster than sign-off's does at FF,
+# and flat timing reads the lanes' input registers 4 ps tighter than their Liberty views (run r07).
+# The value stands in for the constraints' 8 ps during that repair alone, and is taken off after it.
+set lane_hold_uncertainty 23
+
 # Routing, with room kept on the lower layers for the cells' pins
 set route_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
