@@ -632,6 +632,14 @@ The first plan gave the trunk 270 ps. About 770 um of routed trunk came to 359 t
 run r05, since the west taps are delayed to the east one, so the partition keeps 380 ps but needs
 only its measured 208 to 239 ps. The corner pin then reaches every flop within 605 ps at SS.
 
+The flow's own extraction finds the trunk's wide M6 and M7 wires faster than sign-off's extraction
+does: at FF the clock reached lane 3's pin at 279 ps in the flow and at 313 ps on sign-off's
+parasitics (run r07), and the register tree about 15 ps later as well. The lanes' clock therefore
+comes later against the top's registers than the flow sees, and hold into the lanes is tighter. Flat
+timing reads the lanes' input registers another 4 ps tighter than their Liberty views. The top's
+routed hold repair therefore holds the lanes' clock pins to 23 ps of hold uncertainty, against the
+constraints' 8 ps, and takes it off again afterwards (run r09).
+
 Port budgets count from the mean clock arrival at the block's registers, which is where the block's
 tree is balanced with the PHY's tree and with the other instance. The insertion and skew figures
 come from the clock-tree run of each level.
@@ -813,6 +821,9 @@ Risks
      - counted at the first synthesis, ``MATCH_TERMS`` set then
    * - macro timing and power
      - rest on typical-only models, so macro paths keep margin at the slow corner
+   * - the flow's extraction of the top's trunk is faster than sign-off's
+     - hold into the lanes repaired with 15 ps more, and judged by flat timing on sign-off's
+       parasitics
 
 The unit cell counts in this plan are estimates. The measured figures (cells, outlines, slack,
 insertion delay, skew, power, IR drop, the Vt mix, chain lengths and the bench figures) come from

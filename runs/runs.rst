@@ -147,6 +147,26 @@ Runs
      - 0
      - 39,212 synthesized, 55,340 placed
      - 7,779 um2
+   * - r08
+     - lane ECO
+     - GDS, SIGNOFF OPEN (one tool row)
+     - +1.2 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - not rerouted globally (ECO)
+     - 0
+     - 81 cells added, 25 moved, 7 resized
+     - not recorded
+   * - r09
+     - top
+     - GDS, SIGNOFF OPEN in one whole run (three tool rows)
+     - +6.1 ps (sign-off)
+     - 0
+     - +8.5 ps (sign-off)
+     - 368 global markers, cleared
+     - 0
+     - 39,212 synthesized, 55,658 placed
+     - 7,801 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
