@@ -167,6 +167,16 @@ Runs
      - 0
      - 39,212 synthesized, 55,658 placed
      - 7,801 um2
+   * - r10
+     - top, ECO lanes
+     - GDS of r09 with the revised lanes, SIGNOFF FAIL on setup
+     - -21.2 ps (sign-off)
+     - -342 ps
+     - +9.5 ps (sign-off)
+     - as r09
+     - 0
+     - as r09
+     - 7,801 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
