@@ -41,3 +41,8 @@ max = 136
 [[goal]]
 figure = "bench_fec_latency_cycles"
 max = 181
+
+# Outline fixed at RTL freeze: 160.92 um square, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25896

@@ -73,3 +73,8 @@ max = 136
 [[goal]]
 figure = "bench_fec_latency_cycles"
 max = 181
+
+# Outline fixed at RTL freeze: 690.12 x 270 um, the lanes in a row with the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 186333
