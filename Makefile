@@ -8,6 +8,7 @@ include tests/tests.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/sta.mk
+include scripts/units.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
