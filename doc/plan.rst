@@ -22,84 +22,245 @@ The lane works on one PHY word of 40 bits (four 10-bit symbols) in each cycle th
 is high. The PHY guarantees at most one invalid cycle in any 136 consecutive cycles, which covers
 the rate difference between the 1.445 GHz word rate and the 1.45 GHz core clock.
 
-.. list-table:: Lane units (cell counts are estimates until the first synthesis)
+The cell counts below are measured with ``make unit-counts`` on each level's synthesized netlist
+and on its routed netlist. Synthesis names only registers, clock gates and macros by their
+hierarchy, so each generated gate is counted with the unit of the nearest register or macro that
+it feeds, or else with the unit of its nearest driver. A shared cone, such as the lane's register
+read mux over the match bank's configuration, is therefore counted with the unit that reads it.
+The routed counts add the placement repair and hold buffers to the unit that they serve, and give
+the clock tree and the tap cells rows of their own. Fill cells are left out.
+
+.. list-table:: Lane units, at 14 match terms
    :header-rows: 1
-   :widths: 16 62 12
+   :widths: 14 44 10 10 10 12
 
    * - unit
      - function
-     - cells
+     - planned
+     - synthesized
+     - flops
+     - placed and routed
    * - ``lane_lock``
      - codeword lock on valid words, hunting and locked states
      - 1,000
+     - 306
+     - 87
+     - 343
    * - ``fec_syndrome``
      - 30 syndromes, four symbols a cycle
      - 4,000
+     - 4,391
+     - 665
+     - 4,706
    * - ``fec_ribm``
      - reformulated inversionless Berlekamp-Massey array, 46 cells, 30 iterations
      - 18,000
+     - 21,073
+     - 1,080
+     - 22,277
    * - ``fec_chien``
      - Chien search, four positions a cycle
      - 5,000
+     - 4,910
+     - 453
+     - 5,424
    * - ``fec_forney``
      - Forney error values, four inversions a cycle, correction
      - 6,000
+     - 4,716
+     - 426
+     - 4,875
    * - ``fec_buffer``
      - fixed delay line on two 1R1W 128x64 macros
      - 1,000
+     - 250
+     - 72
+     - 551
    * - ``lane_xcode``
      - descramble, 257b to four 64b/66b blocks, block timestamps
      - 3,000
+     - 4,426
+     - 1,058
+     - 5,102
    * - ``lane_framer``
      - ordered sets, SOF and EOF, CRC-32 check, maximum frame length
      - 4,000
+     - 2,615
+     - 643
+     - 2,890
    * - ``lane_match``
      - ``MATCH_TERMS`` terms of 256-bit value and mask over the first 32 bytes
-     - 32,000 at 14
+     - 32,000
+     - 16,712
+     - 7,664
+     - 20,681
    * - ``lane_capture``
      - lane filter, line-pointer queue, descriptors, capture window on four 256x64 macros
      - 3,000
+     - 9,347
+     - 3,283
+     - 12,025
    * - ``lane_regs``
-     - ring station, configuration and status registers, counters
+     - ring station, configuration and status registers, counters, register read mux
      - 2,000
+     - 6,494
+     - 402
+     - 6,838
+   * - ``igr_lane``
+     - port registers of ``rx_*`` and ``ring_in_*``, and the port buffers
+     -
+     - 92
+     - 90
+     - 441
+   * - clock tree
+     -
+     -
+     -
+     -
+     - 1,501
+   * - tap cells
+     -
+     -
+     -
+     -
+     - 2,883
+   * - total
+     -
+     - 79,000
+     - 75,332
+     - 15,923
+     - 90,537
 
-The lane totals about 79,000 cells at 14 terms against the planned 76,000. One term costs about
-2,300 cells (512 configuration flops, the compare and its reduction), so the lane loses about a
-third of its cells at 3 terms while its throughput stays the same. ``MATCH_TERMS`` in the lane
-package is set from the first synthesis to the value that comes nearest 76,000, within 3 to 15.
-It is never overridden at an instance.
+The synthesized column counts the lane's netlist of the frozen RTL (commit a2f5127), which runs
+r05 to r07 used, and that netlist also holds 318 clock gates. The placed and routed column counts
+the routed lane of run r06, which run r07 signed off again unchanged.
 
-.. list-table:: Top units (estimates)
+The lane comes to 75,332 cells against the planned 76,000, so ``MATCH_TERMS`` stays at 14, the
+value that trial synthesis chose (run r01). It is never overridden at an instance. Trial synthesis
+found that each term adds about 2,150 cells to the lane (run r01). The match bank counts about
+1,190 of them, and most of the rest is the register read mux over the term's 16 words, which the
+counting rule puts in ``lane_regs``. The lane therefore loses about a third of its cells at 3
+terms, while its throughput stays the same. The capture unit is three times its estimate, because
+it holds the 64-entry line-pointer queue (the first plan's 48 entries were too few), the lines
+that it gathers for the window and the descriptor state, 3,283 flops in all.
+
+.. list-table:: Top units
    :header-rows: 1
-   :widths: 16 62 12
+   :widths: 14 44 10 10 10 12
 
    * - unit
      - function
-     - cells
+     - planned
+     - synthesized
+     - flops
+     - placed and routed
    * - ``top_cfg``
      - inbound crossing FIFO of flops, packet decode, ring master, read responses
      - 3,000
+     - 3,186
+     - 924
+     - 3,936
    * - ``top_merge``
-     - five-source merge by timestamp, line pull from the lanes
+     - five-source merge by timestamp, three line buffers per lane, line pull from the lanes
      - 6,000
+     - 16,132
+     - 4,304
+     - 20,049
    * - ``top_xtag``
      - exchange table on two single-port 256x256 macros, forwarding, scrubber, clear
      - 6,000
+     - 6,355
+     - 1,340
+     - 7,267
    * - ``top_trigger``
      - four-state trigger sequencer, ``trig_in`` and ``trig_out``
      - 2,000
+     - 172
+     - 23
+     - 263
    * - ``top_record``
-     - record builder, null words, host FIFO writer
+     - item and tag queues, record builder, null words, host FIFO writer
      - 4,000
+     - 7,563
+     - 2,658
+     - 8,457
    * - ``top_hostfifo``
-     - two-clock FIFO on four 128x64 macros with Gray pointers, abort completion
+     - two-clock FIFO on four 128x64 macros with Gray pointers, beat staging, abort completion
      - 2,000
-   * - reset and clock wrappers
+     - 5,779
+     - 1,436
+     - 7,908
+   * - reset wrappers
      - reset synchronizers, reset pipeline registers to the lanes
      - 500
+     - 25
+     - 14
+     - 65
+   * - partition pin buffers
+     - buffers between the top's ports and the lanes' pins
+     -
+     -
+     -
+     - 572
+   * - clock tree
+     -
+     -
+     -
+     -
+     - 373
+   * - tap cells
+     -
+     -
+     -
+     -
+     - 6,768
+   * - total
+     -
+     - 23,500
+     - 39,212
+     - 10,699
+     - 55,658
 
-The top totals about 23,500 cells of its own against 26,000 planned. The sign-off command fits
-about 110,000 synthesized cells in one level on ASAP7, so each level is run whole.
+The synthesized column counts the top's netlist of runs r07 and r09 (commit 8f2b460, whose top
+RTL and synthesis settings are those of commit bd71a46), with the lanes as black boxes. The
+placed and routed column counts the routed top of run r09.
+
+The top's own logic is 39,212 cells, 1.51 times the hand-off sheet's estimate of 26,000 and
+within the limit of 52,000 that the locked limits set for it. Almost all of the difference lies
+in three units that hold 256-bit lines in flops, where the estimate let lines pass through.
+
+.. list-table:: Where the top exceeds its estimate
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - unit
+     - difference
+     - cause
+   * - ``top_merge``
+     - +10,132
+     - three 256-bit line buffers for each lane (3,072 flops), which let short frames leave at
+       one line a cycle, the eight pending ``trig_in`` timestamps (384 flops) and the bound
+       registers of the five sources (480 flops)
+   * - ``top_hostfifo``
+     - +3,779
+     - the writer gathers words into beats (448 flops) and the reader holds two beats and its
+       output register (768 flops)
+   * - ``top_record``
+     - +3,563
+     - the item queue, seven 264-bit entries (1,834 flops), which holds captured lines until the
+       exchange table returns their tags, and the writer's line and record registers (518 flops)
+   * - ``top_trigger``
+     - -1,828
+     - the sequencer is a few registers, because its stage conditions live in ``top_cfg`` and the
+       event timestamps in ``top_merge``
+   * - other units
+     - +66
+     - ``top_cfg`` +186, ``top_xtag`` +355, reset wrappers -475
+
+The planned size of the top's own logic is therefore 39,000 cells. The line buffers and queues
+serve the rates and the queue depth derived below, so none of them is removed to come nearer the
+estimate, and no logic is added. The sign-off command fits about 110,000 synthesized cells in one
+level on ASAP7, so each level is run whole.
 
 Data flow
 =========
@@ -825,6 +986,6 @@ Risks
      - hold into the lanes repaired with 15 ps more, and judged by flat timing on sign-off's
        parasitics
 
-The unit cell counts in this plan are estimates. The measured figures (cells, outlines, slack,
-insertion delay, skew, power, IR drop, the Vt mix, chain lengths and the bench figures) come from
-the runs recorded in runs/.
+The unit cell counts in this plan are measured on the netlists named beside them. The other
+measured figures (outlines, slack, insertion delay, skew, power, IR drop, the Vt mix, chain lengths
+and the bench figures) come from the runs recorded in runs/.
