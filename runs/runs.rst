@@ -156,7 +156,7 @@ Runs
      - not rerouted globally (ECO)
      - 0
      - 81 cells added, 25 moved, 7 resized
-     - not recorded
+     - 13,624 um2
    * - r09
      - top
      - GDS, SIGNOFF OPEN in one whole run (three tool rows)
