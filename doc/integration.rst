@@ -138,8 +138,8 @@ port. Inputs are driven by a BUFx4, and outputs drive the load in the table.
 Setup uncertainty is 21 ps on ``clk_core`` and 25 ps on ``clk_host``, and hold uncertainty 8 ps on
 both. ``scan_out`` is untimed in the functional mode, and ``scan_en`` and ``test_mode`` are held at
 0 there. The resets are asynchronous, and the block bounds each one's path from its pin to the
-synchronizers at one core period. In the shift mode every port has 5 ns of the 10 ns period outside. The constraints of the
-two modes are handed off with the views (section Hand-off views).
+synchronizers at one core period. In the shift mode every port has 5 ns of the 10 ns period
+outside. The constraints of the two modes are handed off with the views (section Hand-off views).
 
 Trigger link
 ============
