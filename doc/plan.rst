@@ -138,9 +138,10 @@ the routed lane of run r06, which run r07 signed off again unchanged.
 The lane comes to 75,332 cells against the planned 76,000, so ``MATCH_TERMS`` stays at 14, the
 value that trial synthesis chose (run r01). It is never overridden at an instance. Trial synthesis
 found that each term adds about 2,150 cells to the lane (run r01). The match bank counts about
-1,190 of them, and most of the rest is the register read mux over the term's 16 words, which the
-counting rule puts in ``lane_regs``. The lane therefore loses about a third of its cells at 3
-terms, while its throughput stays the same. The capture unit is three times its estimate, because
+1,190 cells a term here. The rest of a term's cost lies outside the bank, in the register read mux
+over its 16 words, which the counting rule puts in ``lane_regs``, and in the logic that reads its
+hits. The lane therefore loses about a third of its cells at 3 terms, while its throughput stays
+the same. The capture unit is three times its estimate, because
 it holds the 64-entry line-pointer queue (the first plan's 48 entries were too few), the lines
 that it gathers for the window and the descriptor state, 3,283 flops in all.
 
