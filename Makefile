@@ -26,7 +26,7 @@ layout_common := flow/lib.tcl $(LAYOUT_HOOKS) tools/tools.mk
 # stamp: rewrite a stage's stamp when the content of its inputs changed
 stamp = @mkdir -p $(@D) && $(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(1)"
 
-.PHONY: all synth floorplan place clock route final views pictures check-floorplan check-eco eco early early-lane early-top lane top clean FORCE
+.PHONY: all synth floorplan place clock route final views pictures check-floorplan check-eco eco handoff early early-lane early-top lane top clean FORCE
 FORCE:
 
 all: final views pictures check-floorplan
@@ -168,6 +168,65 @@ check-eco: $(ECO_LANE)/final.odb
 	  --limit 2 --expect tests/cases/eco_bad/expected.txt
 
 eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds $(ECO_LANE)/final_small.png check-eco
+
+# Hand-off views of each revision for chip integration
+# Each top's views come from the layout that its sign-off configuration names, with sign-off's parasitics.
+HANDOFF := build/handoff
+VIEW_TOLERANCE_PS := 2
+signoff_def = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/$(1).toml", "rb"))["files"]["def"])')
+TOP_DEF := $(call signoff_def,igr_top)
+ECO_TOP_DEF := $(call signoff_def,igr_top_eco)
+view_spefs = $(foreach corner,$(VIEW_CORNERS),build/signoff/$(1)/parasitics/$(corner).spef)
+
+# top_views DIR DEF LANE_VIEWS RUN: write the top's abstract, netlist and timing views, one corner a session
+define top_views
+	@mkdir -p $(1)
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_DIR=$(1) VIEW_DEF=$(2) VIEW_LANE=$(3) VIEW_SPEF=$(4)/parasitics/$$corner.spef; \
+	  echo "views of the top at $$corner from $(2)"; \
+	  $(call layout,flow/igr_top/views.tcl,$(1)/$$corner.log); \
+	done
+	$(PYTHON) flow/open_pins.py $(1)/igr_top.lef
+endef
+
+# view_check DIR DEF LANE_VIEWS RUN: time the ports of the routed top and of each view, compare them, and see a bad case fail
+define view_check
+	for corner in $(VIEW_CORNERS); do for source in routed view; do \
+	  export VIEW_SOURCE=$$source VIEW_CORNER=$$corner VIEW_DIR=$(1) VIEW_DEF=$(2) VIEW_LANE=$(3) VIEW_SPEF=$(4)/parasitics/$$corner.spef; \
+	  echo "port timing of the $$source top at $$corner"; \
+	  $(call layout,scripts/view_timing.tcl,$(1)/$$source.$$corner.log); \
+	done; done
+	$(PYTHON) scripts/check_views.py --dir $(1) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE_PS) --json $@
+	$(PYTHON) scripts/check_views.py --dir tests/cases/views_bad --corners SS --tolerance $(VIEW_TOLERANCE_PS) \
+	  --expect tests/cases/views_bad/expected.txt
+endef
+
+$(TOP)/views.sig: $(TOP_DEF) $(LANE)/views/igr_lane.lef $(call view_spefs,igr_top) flow/igr_top/setup.tcl flow/igr_top/views.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(TOP)/views/igr_top.lef: $(TOP)/views.sig
+	$(call top_views,$(@D),$(TOP_DEF),$(LANE)/views,build/signoff/igr_top)
+
+$(TOP)/views/check.json: $(TOP)/views/igr_top.lef scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
+	$(call view_check,$(@D),$(TOP_DEF),$(LANE)/views,build/signoff/igr_top)
+
+$(ECO_TOP)/views.sig: $(ECO_TOP_DEF) $(ECO_LANE)/views/igr_lane.lef $(call view_spefs,igr_top_eco) flow/igr_top/setup.tcl flow/igr_top/views.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(ECO_TOP)/views/igr_top.lef: $(ECO_TOP)/views.sig
+	$(call top_views,$(@D),$(ECO_TOP_DEF),$(ECO_LANE)/views,build/signoff/igr_top_eco)
+
+$(ECO_TOP)/views/check.json: $(ECO_TOP)/views/igr_top.lef scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
+	$(call view_check,$(@D),$(ECO_TOP_DEF),$(ECO_LANE)/views,build/signoff/igr_top_eco)
+
+# Gather each revision's views, held to the checksums that sign-off read, and write the manifest
+$(HANDOFF)/base/manifest.json: $(TOP)/views/check.json $(LANE)/final.gds $(TOP)/final.gds scripts/handoff.py FORCE
+	$(PYTHON) scripts/handoff.py --revision base --lane igr_lane --top igr_top --top-views $(TOP)/views --out $(@D)
+
+$(HANDOFF)/eco/manifest.json: $(ECO_TOP)/views/check.json $(ECO_LANE)/final.gds $(ECO_TOP)/final.gds scripts/handoff.py FORCE
+	$(PYTHON) scripts/handoff.py --revision eco --lane igr_lane_eco --top igr_top_eco --top-views $(ECO_TOP)/views --out $(@D)
+
+handoff: $(HANDOFF)/base/manifest.json $(HANDOFF)/eco/manifest.json
 
 # Top synthesis, with the lane as a black box
 $(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/igr_top.func.sdc tools/tools.mk FORCE
