@@ -1,0 +1,146 @@
+==============
+Hand-off views
+==============
+
+Chip integration places ``igr_top`` twice, one instance for each direction of the four tapped
+ports. ``make handoff`` gathers the views that it needs for both revisions, the base revision in
+``build/handoff/base`` and the degree-threshold ECO in ``build/handoff/eco``. Each folder holds the
+views of ``igr_top`` and of ``igr_lane``, a ``manifest.json`` and a ``SHA256SUMS`` file. Nothing of
+it is committed. The release record carries the manifest's checksums.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - files
+     - content
+     - made from
+   * - ``igr_top.gds``, ``igr_lane.gds``
+     - layout with the kit's cells merged, the top's with its four lanes
+     - the GDS that sign-off read
+   * - ``igr_top.lef``, ``igr_lane.lef``
+     - abstract with the routed shapes along the edge, opened around each pin
+     - the routed layout
+   * - ``igr_top_SS.lib``, ``_TT``, ``_FF`` and the lane's alike
+     - timing view in the functional mode, one corner a session
+     - the routed layout with sign-off's parasitics (top) or the flow's extraction (lane)
+   * - ``igr_top.v``, ``igr_lane.v``
+     - final netlist without supply pins
+     - the layout that sign-off read
+   * - ``igr_top_SS.spef``, ``_TT``, ``_FF`` and the lane's alike
+     - parasitics of the signed-off layout
+     - sign-off's own extraction, taken from its run folder
+   * - ``igr_top.func.sdc``, ``igr_top.shift.sdc`` and the lane's alike
+     - constraints of the functional and the scan shift mode
+     - ``constraints/``
+
+The top's views come from the layout that its sign-off configuration names under ``[files] def``,
+read together with the lane views of the same revision. For the ECO revision that is the base top's
+layout today. Sign-off extracts with the kit's single set of rules, so the three SPEF files of a
+level are one extraction.
+
+Before it copies anything, ``make handoff`` holds each layout, GDS and lane view to the checksum
+that its sign-off run recorded, and it stops if one differs. A layout that changed since its
+sign-off run has to be signed off again before it is handed off.
+
+Timing views
+============
+
+The timing views are written as the lane's are. Each corner has a session of its own, because with
+several corners loaded the fast view would take the slow clock-to-output. The constraints are the
+functional mode's without ``set_driving_cell``, since the model would otherwise add the driver's
+delay to every arc. The model writer leaves out exceptions with ``-through`` or ``-to``. The view
+therefore times ``scan_out`` in the functional mode, which the block's constraints leave untimed,
+and you should do the same in your functional constraints.
+
+The clock-to-output arcs hold delays without on-chip variation, while the setup and hold arcs
+already include the block's 5% derates. Derate the ``igr_top`` instance's cell delays as you do
+every other cell, and don't derate its checks. The reset inputs carry setup arcs against both
+clocks. The block itself bounds them without the clock's latency, so give them your own reset
+timing.
+
+The port budgets in the SDC files count from the mean clock arrival at the block's registers, with
+a helper that the sign-off command installs (``/opt/signoff/sdc.tcl``). Read those files where that
+helper is present, or use the Liberty views, whose arcs count from the clock pin.
+
+Port timing check
+=================
+
+``make handoff`` reads each view back into a timing session and compares it with the routed top,
+with its lanes and sign-off's parasitics, at the same corner. Both sessions use the view's
+constraints with the port delays counted from the clock edge. The check compares the worst setup
+and hold slack of every input and output port (996 figures a corner) and fails when any differs by
+more than 2 ps or is timed in one session only. The script ``scripts/check_views.py`` is seen to fail
+on ``tests/cases/views_bad``, a view of the wrong corner with one port missing.
+
+The tolerance of 2 ps is a quarter of the 8 ps hold uncertainty. The view is written from the same
+timing graph, so only the interpolation of its tables at the constraints' output loads (10 and 15
+fF, between the tables' points) can differ. In the bad case, a view of another corner, every timed
+figure is off by 4.8 to 279 ps.
+
+.. list-table:: Largest difference, view against routed top
+   :header-rows: 1
+
+   * - revision
+     - SS
+     - TT
+     - FF
+   * - base
+     - -0.70 ps
+     - -0.55 ps
+     - -0.47 ps
+   * - ECO
+     - -0.70 ps
+     - -0.55 ps
+     - -0.47 ps
+
+The worst port was ``trig_out`` setup at every corner. The ECO revision shares the base top's
+layout and ports, so its figures are the same.
+
+Manifest
+========
+
+``manifest.json`` gives each file's name, size and SHA-256, its source and the run that made it,
+the commit (``git rev-parse HEAD`` and whether the tree was clean), the sign-off run of each level
+(folder, verdict, the time its report was written and the report's checksum) and the port timing
+check. It also gives the FEC latency and codeword cycles of each sign-off run's bench, measured in
+the sustained workload run among others.
+
+.. list-table:: Sign-off runs and bench figures in the last ``make handoff``
+   :header-rows: 1
+
+   * - revision
+     - level
+     - sign-off
+     - FEC latency
+     - codeword cycles
+   * - base
+     - ``igr_lane``
+     - PASS (r07)
+     - 176
+     - 136
+   * - base
+     - ``igr_top``
+     - OPEN (r09)
+     - 176
+     - 136
+   * - ECO
+     - ``igr_lane``
+     - OPEN (r08)
+     - 176
+     - 136
+   * - ECO
+     - ``igr_top``
+     - FAIL (r10)
+     - 176
+     - 136
+
+The specification allows 181 cycles of FEC latency and one codeword every 136 valid cycles. The
+ECO top's run fails on setup at SS (-21.2 ps on rx paths into lanes 1 and 2), and its views carry
+that layout as it stands.
+
+On copies of these runs' databases, ``make handoff`` took 2.6 minutes on 4 threads for both
+revisions.
