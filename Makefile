@@ -226,7 +226,11 @@ $(HANDOFF)/base/manifest.json: $(TOP)/views/check.json $(LANE)/final.gds $(TOP)/
 $(HANDOFF)/eco/manifest.json: $(ECO_TOP)/views/check.json $(ECO_LANE)/final.gds $(ECO_TOP)/final.gds scripts/handoff.py FORCE
 	$(PYTHON) scripts/handoff.py --revision eco --lane igr_lane_eco --top igr_top_eco --top-views $(ECO_TOP)/views --out $(@D)
 
+# See the gathering fail on a bad case: a changed lane view, files missing and a bench figure left out
 handoff: $(HANDOFF)/base/manifest.json $(HANDOFF)/eco/manifest.json
+	$(PYTHON) scripts/handoff.py --revision bad --lane lane --top top --configs tests/cases/handoff_bad/configs \
+	  --runs tests/cases/handoff_bad/signoff --top-views tests/cases/handoff_bad/views --out build/handoff_bad \
+	  --expect tests/cases/handoff_bad/expected.txt
 
 # Top synthesis, with the lane as a black box
 $(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/igr_top.func.sdc tools/tools.mk FORCE

@@ -43,8 +43,9 @@ layout today. Sign-off extracts with the kit's single set of rules, so the three
 level are one extraction.
 
 Before it copies anything, ``make handoff`` holds each layout, GDS and lane view to the checksum
-that its sign-off run recorded, and it stops if one differs. A layout that changed since its
-sign-off run has to be signed off again before it is handed off.
+that its sign-off run recorded, and it stops if one differs or a view, a parasitics file or a bench
+figure is missing. A layout that changed since its sign-off run has to be signed off again before it
+is handed off. The script ``scripts/handoff.py`` is seen to fail on ``tests/cases/handoff_bad``.
 
 Timing views
 ============

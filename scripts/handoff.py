@@ -28,11 +28,11 @@ def stamp_time(path):
     return time.strftime("%Y-%m-%dT%H:%M:%SZ", time.gmtime(os.path.getmtime(path)))
 
 
-def signoff_run(config):
+def signoff_run(configs, runs, config):
     """Configuration, run folder and report of a level's sign-off."""
-    with open(f"signoff/{config}.toml", "rb") as source:
+    with open(f"{configs}/{config}.toml", "rb") as source:
         settings = tomllib.load(source)
-    folder = f"build/signoff/{config}"
+    folder = f"{runs}/{config}"
     report_path = f"{folder}/report.json"
     with open(report_path) as source:
         report = json.load(source)
@@ -54,11 +54,14 @@ def main():
     parser.add_argument("--top", required=True, help="sign-off configuration of the top")
     parser.add_argument("--top-views", required=True, help="folder of the top's LEF, Liberty, netlist and check")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--configs", default="signoff", help="folder of the sign-off configurations")
+    parser.add_argument("--runs", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--expect", help="file of the faults that a bad case must show")
     options = parser.parse_args()
 
     faults = []
-    lane_settings, lane_folder, lane_report_path, lane_report = signoff_run(options.lane)
-    top_settings, top_folder, top_report_path, top_report = signoff_run(options.top)
+    lane_settings, lane_folder, lane_report_path, lane_report = signoff_run(options.configs, options.runs, options.lane)
+    top_settings, top_folder, top_report_path, top_report = signoff_run(options.configs, options.runs, options.top)
     lane_macro = next(item for item in top_settings.get("macro", []) if item["name"] == "igr_lane")
 
     # List each view with its source and the run that made it
@@ -124,7 +127,7 @@ def main():
             faults.append(f"{path} lacks {', '.join(missing)}")
         goals = report["checks"].get("goals", {})
         runs[level] = {
-            "config": f"signoff/{config}.toml",
+            "config": f"{options.configs}/{config}.toml",
             "folder": folder,
             "verdict": report["verdict"],
             "report_written": stamp_time(path),
@@ -164,6 +167,15 @@ def main():
 
     for fault in faults:
         print(f"FAIL {fault}")
+    if options.expect:
+        with open(options.expect) as source:
+            wanted = [line.strip() for line in source if line.strip()]
+        missing = [item for item in wanted if not any(item in fault for fault in faults)]
+        if missing or not faults:
+            print(f"FAIL the bad case did not show: {', '.join(missing) or 'any fault'}")
+            return 1
+        print("the bad case failed as expected")
+        return 0
     return 1 if faults else 0
 
 

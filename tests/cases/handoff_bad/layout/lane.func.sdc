@@ -1,0 +1,1 @@
+lane.func.sdc of the hand-off bad case

@@ -1,0 +1,1 @@
+final.def of the hand-off bad case

@@ -1,0 +1,1 @@
+igr_lane.lef of the hand-off bad case

@@ -1,0 +1,1 @@
+igr_lane_SS.lib of the hand-off bad case

@@ -1,0 +1,1 @@
+igr_lane_TT.lib of the hand-off bad case

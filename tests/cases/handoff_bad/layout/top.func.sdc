@@ -1,0 +1,1 @@
+top.func.sdc of the hand-off bad case

@@ -1,0 +1,1 @@
+igr_top.lef of the hand-off bad case

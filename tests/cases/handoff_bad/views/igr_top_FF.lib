@@ -1,0 +1,1 @@
+igr_top_FF.lib of the hand-off bad case
