@@ -53,9 +53,9 @@ Timing views
 The timing views are written as the lane's are. Each corner has a session of its own, because with
 several corners loaded the fast view would take the slow clock-to-output. The constraints are the
 functional mode's without ``set_driving_cell``, since the model would otherwise add the driver's
-delay to every arc. The model writer leaves out exceptions with ``-through`` or ``-to``. The view
-therefore times ``scan_out`` in the functional mode, which the block's constraints leave untimed,
-and you should do the same in your functional constraints.
+delay to every arc. The model writer leaves out exceptions with ``-through`` or ``-to``, so the
+view carries clock-to-output arcs on ``scan_out``. The block leaves those outputs untimed in the
+functional mode, and your functional constraints should set the same false path.
 
 The clock-to-output arcs hold delays without on-chip variation, while the setup and hold arcs
 already include the block's 5% derates. Derate the ``igr_top`` instance's cell delays as you do
@@ -143,5 +143,5 @@ The specification allows 181 cycles of FEC latency and one codeword every 136 va
 ECO top's run fails on setup at SS (-21.2 ps on rx paths into lanes 1 and 2), and its views carry
 that layout as it stands.
 
-On copies of these runs' databases, ``make handoff`` took 2.6 minutes on 4 threads for both
+On copies of these runs' databases, ``make handoff`` took 2.5 minutes on 4 threads for both
 revisions.
