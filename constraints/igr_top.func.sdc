@@ -70,13 +70,13 @@ set_output_delay {*}$host_outside -max [expr {0.5 * $host_period}] [get_ports {s
 set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[8]}]
 
 # Leave the scan outputs untimed in functional mode
-# They carry the last flop of each chain, which the tester reads only while shifting, and the
-# core chains end in the east lane, the block's width away from their pins at the west end.
+# They carry the last flop of each chain, which the tester reads only while shifting.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Leave the chain hops into the lanes untimed for setup in functional mode
-# Each core chain runs on from the top's last flop into the first scan flop of a lane, whose SI pin
-# is ignored while scan_en is low. The lane's own constraints leave scan_in untimed the same way.
+# Each core chain enters u_lane0 from its scan_in port and runs on from lane to lane, and a lane's
+# first scan flop ignores its SI pin while scan_en is low. The lane's own constraints leave scan_in
+# untimed the same way.
 set_false_path -setup -through [get_pins {u_lane*/scan_in[*]}]
 
 # Bound the crossings between the core and host clocks to one core period

@@ -20,18 +20,42 @@ foreach unit [scan_units $sync_first_stage] {
   }
 }
 
-# Stitch core chain i through a flat band of the top's own flops, out east and back west, then
-# into chain i of the lanes, whose chains are joined west to east in the netlist already
+# Cut the top's core flops into one flat band per chain, with equal flop counts
+set placed {}
+set flops 0
+foreach unit $core_units {
+  set box [[lindex $unit 0] getBBox]
+  lappend placed [list [ord::dbu_to_microns [$box yCenter]] [ord::dbu_to_microns [$box xCenter]] $unit]
+  incr flops [llength $unit]
+}
+set bands [lrepeat $scan_chains {}]
+set count 0
+foreach item [lsort -real -index 0 $placed] {
+  set index [expr {$count * $scan_chains / $flops}]
+  lset bands $index [concat [lindex $bands $index] [list $item]]
+  incr count [llength [lindex $item 2]]
+}
+
+# Stitch core chain i as the RTL joins the lanes, from port scan_in[i] through u_lane0 to u_lane3,
+# then through band i from lane 3's scan_out pin back west to port scan_out[i]
+# Each band is walked east to west in columns of the band width, up and down in turn, so the chain
+# leaves the lanes at the east end and reaches its port at the west end of the north edge.
 set block [ord::get_db_block]
 set lanes [instances_of igr_lane]
-set chains [order_chains $core_units $scan_chains $scan_band y]
 for {set index 0} {$index < $scan_chains} {incr index} {
-  set first [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set chain [lindex $chains $index]
-  move_pin [lindex $lanes 0] "scan_in\[$index\]" [link_chain $first $chain]
+  set keyed {}
+  foreach item [lindex $bands $index] {
+    lassign $item y x unit
+    set column [expr {int(floor($x / $scan_band))}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $unit]
+  }
+  set chain {}
+  foreach item [lsort -integer -decreasing -index 0 [lsort -real -index 1 $keyed]] {
+    lappend chain {*}[lindex $item 2]
+  }
   set last [[$block findInst [lindex $lanes end]] findITerm "scan_out\[$index\]"]
-  drive_port "scan_out\[$index\]" [output_net $last]
-  puts "scan chain $index: [llength $chain] top flops, then [llength $lanes] lanes"
+  drive_port "scan_out\[$index\]" [link_chain [output_net $last] $chain]
+  puts "scan chain $index: [llength $lanes] lanes, then [llength $chain] top flops"
 }
 
 # Stitch the host clock's flops into their own chain
