@@ -335,12 +335,13 @@ def check_chains(target, settings, layout, failures):
 
     chained = set()
     chains = target["chains"]
+    own_lengths = {}
     for index in range(chains):
         start = layout.pins.get(f"scan_in[{index}]")
         if start is None:
             failures.add("chains", f"no port scan_in[{index}]")
             continue
-        net, length, lanes_passed, previous = start["net"], 0, [], None
+        net, length, lanes_passed, previous, ahead, complete = start["net"], 0, [], None, 0, False
         while True:
             found = successors(net, index)
             if len(found) != 1:
@@ -351,8 +352,11 @@ def check_chains(target, settings, layout, failures):
                 if kind != "flop" or not feeds(previous, name, net_of, loads, masters):
                     failures.add("chains", f"chain {index} leaves synchronizer stage {previous} for {name}")
             if kind == "port":
+                complete = True
                 break
             if kind == "lane":
+                if not lanes_passed:
+                    ahead = length
                 lanes_passed.append(name)
                 net = net_of.get((name, f"scan_out[{index}]")) or net_of.get((name, f"scan_out\\[{index}\\]"))
                 previous = None
@@ -370,10 +374,28 @@ def check_chains(target, settings, layout, failures):
             if net is None:
                 failures.add("chains", f"chain {index} ends at {name}, whose QN is open")
                 break
-        passed = f", then {len(lanes_passed)} lanes" if lanes_passed else ""
-        print(f"  chain {index}: {length} flops{passed}")
+        if lanes_passed:
+            print(f"  chain {index}: {ahead} flops, {len(lanes_passed)} lanes, {length - ahead} flops")
+        else:
+            print(f"  chain {index}: {length} flops")
+        if complete and index < 8:
+            own_lengths[index] = length
         if lanes and index < 8 and lanes_passed != lanes:
             failures.add("chains", f"chain {index} passes {lanes_passed}, not {lanes}")
+
+        # Check that a core chain enters the lanes straight from its port, as the RTL connects them
+        if lanes and index < 8 and ahead:
+            failures.add("chain_order", f"chain {index} passes {ahead} flops before {lanes_passed[0]}, "
+                                        f"whose scan_in[{index}] the RTL drives from the port")
+
+    # Check that the chains share the level's own flops evenly, a synchronizer pair being one step
+    if len(own_lengths) > 1:
+        shortest = min(own_lengths, key=own_lengths.get)
+        longest = max(own_lengths, key=own_lengths.get)
+        print(f"  own flops per chain: {own_lengths[shortest]} to {own_lengths[longest]}")
+        if own_lengths[longest] - own_lengths[shortest] > 2:
+            failures.add("chain_balance", f"chain {longest} holds {own_lengths[longest]} of the level's flops "
+                                          f"and chain {shortest} {own_lengths[shortest]}")
     missing = flops - chained
     if missing:
         failures.add("chains", f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
