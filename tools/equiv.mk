@@ -21,11 +21,6 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
 # Hold scan and test in functional mode
 EQUIV_CONSTANTS = --constant scan_en=0 --constant test_mode=0
 
-# The layout threads the top's chains through its own flops before lane 0, whose scan inputs
-# then differ from the RTL's. Give them the RTL's ports again in the copy: the lane's own proof,
-# with scan_en held low, shows that the lane then ignores them.
-EQUIV_TOP_NETLIST = --connect 'u_lane0.scan_in=scan_in[7:0]'
-
 # Swap one gate of the top's synthesized netlist, which the proof must find
 EQUIV_BAD_SWAP = --swap AND2x2_ASAP7_75t_R=OR2x2_ASAP7_75t_R
 
@@ -67,7 +62,7 @@ equiv-lane:
 
 # Top with the lane as a black box, last netlist of the flow
 equiv-top:
-	$(call equiv_prepare,igr_top,build/igr_top/$(EQUIV_STAGE).v,$(EQUIV_ROOT)/equiv_top_$(EQUIV_STAGE),--blackbox igr_lane,$(EQUIV_TOP_NETLIST))
+	$(call equiv_prepare,igr_top,build/igr_top/$(EQUIV_STAGE).v,$(EQUIV_ROOT)/equiv_top_$(EQUIV_STAGE),--blackbox igr_lane,)
 	$(call equiv_run,igr_top $(EQUIV_STAGE),$(EQUIV_ROOT)/equiv_top_$(EQUIV_STAGE))
 
 # Synthesized netlists
@@ -76,12 +71,12 @@ equiv-lane-synth:
 	$(call equiv_run,igr_lane synth,$(EQUIV_ROOT)/equiv_lane_synth)
 
 equiv-top-synth:
-	$(call equiv_prepare,igr_top,build/igr_top/synth.v,$(EQUIV_ROOT)/equiv_top_synth,--blackbox igr_lane,$(EQUIV_TOP_NETLIST))
+	$(call equiv_prepare,igr_top,build/igr_top/synth.v,$(EQUIV_ROOT)/equiv_top_synth,--blackbox igr_lane,)
 	$(call equiv_run,igr_top synth,$(EQUIV_ROOT)/equiv_top_synth)
 
 # Top's synthesized netlist with one gate swapped: passes only on a proof of difference (exit 1)
 equiv-bad:
-	$(call equiv_prepare,igr_top,build/igr_top/synth.v,$(EQUIV_ROOT)/equiv_bad,--blackbox igr_lane,$(EQUIV_TOP_NETLIST) $(EQUIV_BAD_SWAP))
+	$(call equiv_prepare,igr_top,build/igr_top/synth.v,$(EQUIV_ROOT)/equiv_bad,--blackbox igr_lane,$(EQUIV_BAD_SWAP))
 	@echo "equiv: proving igr_top with a swapped gate in $(EQUIV_ROOT)/equiv_bad"
 	@cd $(EQUIV_ROOT)/equiv_bad && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  $(PYTHON) $(CURDIR)/tools/equiv.py summary report.json --name "igr_top bad"; tail -12 eqcheck.out; \
