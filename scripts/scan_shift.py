@@ -142,9 +142,9 @@ def successors(netlist, net, index):
 
 
 def trace(netlist, index, blocks):
-    """Follow chain index from scan_in to scan_out: its flops, blocks passed and inversion."""
+    """Follow chain index from scan_in to scan_out: its flops, blocks passed, inversion and order."""
     net = f"scan_in[{index}]"
-    flops, passed, inverted = [], [], False
+    flops, passed, inverted, order = [], [], False, []
     visited = set()
     while True:
         found = successors(netlist, net, index)
@@ -154,7 +154,7 @@ def trace(netlist, index, blocks):
         kind, name, inversion = found[0]
         inverted ^= inversion
         if kind == "port":
-            return flops, passed, inverted
+            return flops, passed, inverted, order
         if name in visited:
             raise ScanError(f"chain {index} loops at {name}")
         visited.add(name)
@@ -164,12 +164,17 @@ def trace(netlist, index, blocks):
                 raise ScanError(f"chain {index} enters {name}, a {master} with no traced chains")
             length, block_inverted = blocks[master][index]
             passed.append((name, length))
+            order.append((name, length))
             inverted ^= block_inverted
             net = pins.get(f"scan_out[{index}]")
             if net is None:
                 raise ScanError(f"chain {index} ends in {name}, whose scan_out[{index}] is open")
             continue
         flops.append(name)
+        if order and order[-1][0] is None:
+            order[-1] = (None, order[-1][1] + 1)
+        else:
+            order.append((None, 1))
         inverted ^= True
         net = pins.get("QN")
         if net is None:
@@ -179,9 +184,9 @@ def trace(netlist, index, blocks):
 def trace_all(netlist, blocks):
     chains = []
     for index in range(netlist.width("scan_in")):
-        flops, passed, inverted = trace(netlist, index, blocks)
+        flops, passed, inverted, order = trace(netlist, index, blocks)
         length = len(flops) + sum(length for _, length in passed)
-        chains.append({"flops": flops, "passed": passed, "length": length, "inverted": inverted})
+        chains.append({"flops": flops, "passed": passed, "length": length, "inverted": inverted, "order": order})
     return chains
 
 
@@ -474,8 +479,9 @@ def main():
         print(f"  {flops} scan flops of the level, every one on a chain")
         print(f"  sequential cells off the chains: {off_chain(netlist)}")
         for index, chain in enumerate(chains):
-            passed = "".join(f" + {name} ({length})" for name, length in chain["passed"])
-            print(f"  chain {index}: {len(chain['flops'])} flops{passed}, "
+            steps = " + ".join(f"{count} flops" if name is None else f"{name} ({count})"
+                               for name, count in chain["order"]) or "no flops"
+            print(f"  chain {index}: {steps}, "
                   f"{chain['length']} in all, {'inverting' if chain['inverted'] else 'not inverting'}")
         files.append(path)
 
