@@ -522,16 +522,14 @@ times both paths in full.
        ``scan_en`` at 0 with ``scan_in`` free, and finds every output equal to the RTL, which
        reads no ``scan_in``
    * - top, paths to ``scan_out`` untimed in ``func``
-     - ``scan_out`` has a defined value only while shifting, and the core chains end in the east
-       lane, the block's width from their pins
+     - ``scan_out`` has a defined value only while shifting
      - the RTL ties ``scan_out`` low, so the functional specification gives it no value, and the
        equivalence proof with ``scan_en`` at 0 leaves it out
    * - top, setup through the lanes' ``scan_in`` pins untimed in ``func`` (hold stays timed)
-     - each core chain runs on from the top's last chain flop into a lane's first scan flop, whose
-       SI pin is read only while ``scan_en`` is high
+     - each core chain enters ``u_lane0`` from its ``scan_in`` port and runs on from lane to lane,
+       and a lane's first scan flop reads its SI pin only while ``scan_en`` is high
      - the top's equivalence proof (``make equiv``) holds ``scan_en`` at 0 and finds every output
-       equal to the RTL, in which the lanes' ``scan_in`` come from the top's ``scan_in`` ports and
-       not from the chain ends
+       equal to the RTL, which wires the lanes' ``scan_in`` pins the same way
 
 Resets
 ======
@@ -596,11 +594,62 @@ Scan
 ====
 
 Scan is full, on SDFH flops, which only have QN, so the chains invert. The lane has eight chains
-of 1,990 or 1,991 flops (15,923 scan flops). At the top, core chain i (i = 0 to 7)
-runs through the top's own core flops and then through chain i of ``u_lane0`` to ``u_lane3``.
-Chain 8 holds the ``clk_host`` flops. ``scan_out`` is tied low in the RTL, and the flow stitches
-the chains by location after a first global placement. A shift simulation through every chain
-checks them. The chain lengths come from the scan-insertion run.
+of 1,990 or 1,991 flops (15,923 scan flops). At the top, core chain i (i = 0 to 7) follows the
+RTL's wiring into the partitions. Port ``scan_in[i]`` drives ``u_lane0``'s ``scan_in[i]`` pin, and
+the chain runs through chain i of ``u_lane0`` to ``u_lane3``, west to east. From ``u_lane3``'s
+``scan_out[i]`` pin it takes an eighth of the top's own core flops, a flat band of the north strip
+walked from east to west, and ends at port ``scan_out[i]`` at the west end of the north edge. The
+bands hold equal counts of flops, so the core chains differ by a few flops at most. Chain 8 holds
+the ``clk_host`` flops. ``scan_out`` is tied low in the RTL, and the flow stitches the chains by
+location after a first global placement. Because the chains only rewire the top's ``scan_out``
+ports, every partition pin keeps the net that the RTL gives it. The floorplan check fails a core
+chain that passes top flops before ``u_lane0``, and chains whose own flop counts differ by more
+than two. A shift simulation through every chain checks them.
+
+.. list-table:: Top scan chains (run r13)
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - chain
+     - lane flops
+     - top flops
+     - length
+   * - 0
+     - 7,960
+     - 1,182
+     - 9,142
+   * - 1
+     - 7,960
+     - 1,181
+     - 9,141
+   * - 2
+     - 7,964
+     - 1,182
+     - 9,146
+   * - 3
+     - 7,960
+     - 1,181
+     - 9,141
+   * - 4
+     - 7,960
+     - 1,182
+     - 9,142
+   * - 5
+     - 7,964
+     - 1,181
+     - 9,145
+   * - 6
+     - 7,960
+     - 1,182
+     - 9,142
+   * - 7
+     - 7,964
+     - 1,181
+     - 9,145
+   * - 8 (``clk_host``)
+     -
+     - 1,237
+     - 1,237
 
 Clock tree
 ==========
