@@ -177,6 +177,16 @@ Runs
      - 0
      - as r09
      - 7,801 um2
+   * - r13
+     - top
+     - GDS, sign-off equiv and rtl pass (those two items alone)
+     - +0.9 ps (flow, SS)
+     - 0
+     - +13.1 ps (flow, FF)
+     - 437 global markers, cleared
+     - 0
+     - 39,212 synthesized, 55,321 placed
+     - not recorded
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
