@@ -6,10 +6,9 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Hold scan and test inputs at their functional values
-# Scan shift and the reset bypass are timed in the shift mode only.
+# Hold the scan enable at its functional value
+# Scan shift is timed in the shift mode only.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -6,10 +6,9 @@ create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Hold the scan enable and test mode on for shifting
-# Shift mode times only the chains, with the resets held released.
+# Hold the scan enable on for shifting
+# Shift mode times only the chains. The top's test mode holds the lane's reset released.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

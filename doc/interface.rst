@@ -252,12 +252,6 @@ the next line right after that edge. It therefore has a shorter budget than the 
      - shift
      - 7 ns in
      - scan shift enable
-   * - ``test_mode``
-     - in
-     - 1
-     - static
-     -
-     - test mode
    * - ``scan_in``
      - in
      - 8

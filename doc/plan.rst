@@ -542,7 +542,7 @@ scan flop has an asynchronous one. Only the synchronizers are asynchronous, and 
 scanned. ``test_mode`` holds the synchronized resets released. The top releases each lane through
 one pipeline register at the partition, so all four lanes leave reset in the same cycle, one cycle
 after the top's core logic. The lane uses that register's output directly and does not register
-its reset again.
+its reset again, so it has no test mode input of its own.
 
 A core reset alone resets the top's core logic and all four lanes. Configuration returns to its
 reset values (capture disabled), counters clear, the windows and queues empty, the lanes hunt,
@@ -779,6 +779,29 @@ Vt rule
 At most 25% of the cells may be SLVT. Synthesis starts from RVT and LVT cells and uses SLVT only
 where the slow corner needs it, mainly on the locator array and the Chien update. The count is
 measured on the final netlist by the project's own script.
+
+RTL changes after freeze
+========================
+
+The RTL was frozen at commit a2f5127. A later change names the report, review finding or test
+that needs it, and leaves the outlines as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - change
+     - reason
+     - effect on the netlist
+   * - the lane invariants are held off until the first reset (assertions only)
+     - the top's gate-level runs of run r05 fired them at the first clock edge, before the lane
+       reset register had taken the reset
+     - none
+   * - ``test_mode`` is taken off the lane's ports
+     - the lane's sign-off structure check found the input unread (run r04), and it stood as an
+       allowed unread input since. The lane takes its reset from the top's pipeline register,
+       which the top's own ``test_mode`` holds released.
+     - one lane pin fewer, no lane cell
 
 Functional ECO
 ==============

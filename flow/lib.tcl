@@ -14,19 +14,22 @@ proc run_hook {name} {
 
 # Repair slew, load and fanout with the functional mode's case analysis lifted
 # A constant net has no slew, so the scan enable and test mode trees would else keep all their
-# loads on one driver, and repairs would size their cells down with no limit.
+# loads on one driver, and repairs would size their cells down with no limit. Only the top has
+# a test mode port.
 proc repair_limits {} {
   global slew_margin cap_margin
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  set held [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $held
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $held
 }
 
 # Report slew, load and fanout violations with the case analysis lifted
 proc report_limits {file} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  set held [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $held
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $held
 }
 
 # Count the markers of a detailed routing report

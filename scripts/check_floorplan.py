@@ -34,7 +34,7 @@ TARGETS = {
             (r"ring_out_", "top", 0.75, 1.0),
             (r"cap_", "top", 0.2, 0.8),
             (r"clk_core$", "top", 0.49, 0.51),
-            (r"(rst_core_n|scan_|test_mode)", "top", 0.35, 0.65),
+            (r"(rst_core_n|scan_)", "top", 0.35, 0.65),
         ],
     },
     "igr_top": {

@@ -67,9 +67,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains after placement"
-
-# Test inputs that the lane does not read
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the lane takes its reset from the top's pipeline register, which the top's test_mode holds released, so nothing in the lane reads test_mode"

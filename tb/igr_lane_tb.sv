@@ -72,7 +72,6 @@ module igr_lane_tb;
   logic cap_last;
   logic [47:0] cap_watermark;
   logic scan_en;
-  logic test_mode;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
@@ -92,7 +91,6 @@ module igr_lane_tb;
     .cap_last      (cap_last),
     .cap_watermark (cap_watermark),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -463,7 +461,6 @@ module igr_lane_tb;
     ring_in_data = '0;
     cap_ready = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
     index = 0;
     line_index = 0;

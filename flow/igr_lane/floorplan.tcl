@@ -88,10 +88,10 @@ set_io_pin_constraint -pin_names $cap_west -group -order
 set_io_pin_constraint -pin_names $cap_east -region top:[expr {$middle + 10}]-[expr {$middle + $quarter}]
 set_io_pin_constraint -pin_names $cap_east -group -order
 
-# Place capture control, reset, scan and test beside the clock pin
+# Place capture control, reset and scan beside the clock pin
 set control [concat cap_valid cap_ready cap_first cap_last \
   [port_names {cap_watermark[*]}] \
-  rst_core_n scan_en test_mode \
+  rst_core_n scan_en \
   [port_names {scan_in[*]}] \
   [port_names {scan_out[*]}]]
 set_io_pin_constraint -pin_names $control -region top:[expr {$middle - 9}]-[expr {$middle + 9}]

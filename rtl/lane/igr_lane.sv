@@ -26,7 +26,6 @@ module igr_lane
   // Test
   input  logic                 scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                 test_mode,
   input  logic [7:0]           scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]           scan_out

@@ -157,7 +157,6 @@ module igr_top (
     .cap_last       (cap_last[0]),
     .cap_watermark  (cap_watermark[47:0]),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (lane_scan[0]),
     .scan_out       (lane_scan[1])
   );
@@ -178,7 +177,6 @@ module igr_top (
     .cap_last       (cap_last[1]),
     .cap_watermark  (cap_watermark[95:48]),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (lane_scan[1]),
     .scan_out       (lane_scan[2])
   );
@@ -199,7 +197,6 @@ module igr_top (
     .cap_last       (cap_last[2]),
     .cap_watermark  (cap_watermark[143:96]),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (lane_scan[2]),
     .scan_out       (lane_scan[3])
   );
@@ -220,7 +217,6 @@ module igr_top (
     .cap_last       (cap_last[3]),
     .cap_watermark  (cap_watermark[191:144]),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (lane_scan[3]),
     .scan_out       (lane_scan[4])
   );
