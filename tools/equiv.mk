@@ -18,8 +18,9 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x256,$(EQUIV_LIB_DIR)/$(macro).lib)
 
-# Hold scan and test in functional mode
-EQUIV_CONSTANTS = --constant scan_en=0 --constant test_mode=0
+# Hold scan and test in functional mode, with test mode at the top only
+EQUIV_CONSTANTS_igr_lane = --constant scan_en=0
+EQUIV_CONSTANTS_igr_top = --constant scan_en=0 --constant test_mode=0
 
 # The layout threads the top's chains through its own flops before lane 0, whose scan inputs
 # then differ from the RTL's. Give them the RTL's ports again in the copy: the lane's own proof,
@@ -40,7 +41,7 @@ define equiv_prepare
 	  || { tail -20 $(3)/ref.log; exit 1; }
 	@$(PYTHON) tools/equiv.py netlist $(2) $(3)/in/net.v --top $(1) --remove-port scan_out $(5)
 	@$(PYTHON) tools/equiv.py job $(or $(6),designs/$(1).json) $(3)/job.yaml $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  $(EQUIV_CONSTANTS) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY) \
+	  $(EQUIV_CONSTANTS_$(1)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY) \
 	  --hints $(or $(7),build/$(1)/stages)
 endef
 
