@@ -802,6 +802,12 @@ that needs it, and leaves the outlines as they are.
        allowed unread input since. The lane takes its reset from the top's pipeline register,
        which the top's own ``test_mode`` holds released.
      - one lane pin fewer, no lane cell
+   * - the FEC decoder carries only the loss-of-lock flag of each slot, and the FEC buffer no
+       longer stores the lock flag
+     - the lane's synthesis record listed the buffer's and the Forney stage's copies of the lock
+       flag as unread and removed, while the buffer macro still stored the flag, which kept its
+       two registers in the lock and syndrome stages. Nothing in the lane reads it.
+     - two lane flops fewer
 
 Functional ECO
 ==============

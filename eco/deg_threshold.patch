@@ -3,7 +3,7 @@
 @@ -8,6 +8,7 @@
    input  logic [39:0] in_data,
    input  logic        in_first,
-   input  logic [1:0]  in_side,
+   input  logic        in_side,
 +  input  logic [3:0]  deg_threshold,
    output logic        out_valid,
    output logic [39:0] out_data,
@@ -46,7 +46,7 @@
      if (!rst_n) begin
 --- a/rtl/lane/igr_lane.sv
 +++ b/rtl/lane/igr_lane.sv
-@@ -107,6 +107,7 @@
+@@ -104,6 +104,7 @@
    logic [MATCH_TERMS-1:0] filter_select;
    logic                   filter_all;
    logic                   filter_aborted;
@@ -54,7 +54,7 @@
    logic                   frame_good;
    logic                   frame_dropped;
    logic [3:0]             ram_ce;
-@@ -164,6 +165,7 @@
+@@ -161,6 +162,7 @@
      .in_data         (fec_in_data),
      .in_first        (fec_in_first),
      .in_side         (fec_in_side),
@@ -62,7 +62,7 @@
      .out_valid       (fec_out_valid),
      .out_data        (fec_out_data),
      .out_first       (fec_out_first),
-@@ -320,6 +322,7 @@
+@@ -317,6 +319,7 @@
      .filter_select    (filter_select),
      .filter_all       (filter_all),
      .filter_aborted   (filter_aborted),
@@ -108,7 +108,7 @@
      end
    end
  
-@@ -177,7 +181,7 @@
+@@ -179,7 +183,7 @@
        11'h000: read_data = LANE_ID_REV;
        11'h001: read_data = {31'h0, capture_enable};
        11'h002: read_data = {15'h0, filter_aborted, filter_all, 15'(filter_select)};

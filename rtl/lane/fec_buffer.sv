@@ -7,13 +7,13 @@ module fec_buffer
   input  logic        slot_valid,
   input  logic [39:0] slot_data,
   input  logic        slot_first,
-  input  logic [1:0]  slot_side,
+  input  logic        slot_side,
   input  logic        slot_member,
   input  logic        slot_last,
   output logic        delayed_valid,
   output logic [39:0] delayed_data,
   output logic        delayed_first,
-  output logic [1:0]  delayed_side,
+  output logic        delayed_side,
   output logic        delayed_member,
   output logic        delayed_last,
   output logic [7:0]  delayed_stamp,
@@ -29,7 +29,7 @@ module fec_buffer
   logic        read_primed;
   logic        read_bank;
   logic [63:0] write_row;
-  logic [53:0] read_row;
+  logic [52:0] read_row;
   logic [1:0][63:0] bank_row;
 
   assign cycle_count = write_pointer;
@@ -54,7 +54,7 @@ module fec_buffer
   end
 
   // Row layout
-  assign write_row = {10'd0, write_pointer, slot_last, slot_member, slot_side, slot_first, slot_valid, slot_data};
+  assign write_row = {11'd0, write_pointer, slot_last, slot_member, slot_side, slot_first, slot_valid, slot_data};
 
   // Address bit 7 selects the macro
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -71,14 +71,14 @@ module fec_buffer
   end
 
   // Rows written before the first slot after reset read as empty slots
-  assign read_row = read_primed ? bank_row[read_bank][53:0] : 54'd0;
+  assign read_row = read_primed ? bank_row[read_bank][52:0] : 53'd0;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       delayed_valid <= 1'b0;
       delayed_data <= 40'd0;
       delayed_first <= 1'b0;
-      delayed_side <= 2'b00;
+      delayed_side <= 1'b0;
       delayed_member <= 1'b0;
       delayed_last <= 1'b0;
       delayed_stamp <= 8'd0;
@@ -86,10 +86,10 @@ module fec_buffer
       delayed_data <= read_row[39:0];
       delayed_valid <= read_row[40];
       delayed_first <= read_row[41];
-      delayed_side <= read_row[43:42];
-      delayed_member <= read_row[44];
-      delayed_last <= read_row[45];
-      delayed_stamp <= read_row[53:46];
+      delayed_side <= read_row[42];
+      delayed_member <= read_row[43];
+      delayed_last <= read_row[44];
+      delayed_stamp <= read_row[52:45];
     end
   end
 

@@ -7,12 +7,12 @@ module fec_decoder
   input  logic        in_valid,
   input  logic [39:0] in_data,
   input  logic        in_first,
-  input  logic [1:0]  in_side,
+  input  logic        in_side,
   output logic        out_valid,
   output logic [39:0] out_data,
   output logic        out_first,
   output logic        out_mark,
-  output logic [1:0]  out_side,
+  output logic        out_side,
   output logic        stat_valid,
   output logic [4:0]  stat_corrected,
   output logic        stat_marked,
@@ -26,7 +26,7 @@ module fec_decoder
   logic        slot_valid;
   logic [39:0] slot_data;
   logic        slot_first;
-  logic [1:0]  slot_side;
+  logic        slot_side;
   logic        slot_member;
   logic        slot_last;
 
@@ -52,7 +52,7 @@ module fec_decoder
   logic        delayed_valid;
   logic [39:0] delayed_data;
   logic        delayed_first;
-  logic [1:0]  delayed_side;
+  logic        delayed_side;
   logic        delayed_member;
   logic        delayed_last;
   logic [7:0]  delayed_stamp;

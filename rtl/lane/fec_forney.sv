@@ -16,7 +16,7 @@ module fec_forney
   input  logic                         delayed_valid,
   input  logic [39:0]                  delayed_data,
   input  logic                         delayed_first,
-  input  logic [1:0]                   delayed_side,
+  input  logic                         delayed_side,
   input  logic                         delayed_member,
   input  logic                         delayed_last,
   input  logic [7:0]                   delayed_stamp,
@@ -25,7 +25,7 @@ module fec_forney
   output logic [39:0]                  out_data,
   output logic                         out_first,
   output logic                         out_mark,
-  output logic [1:0]                   out_side,
+  output logic                         out_side,
   output logic                         stat_valid,
   output logic [4:0]                   stat_corrected,
   output logic                         stat_marked,
@@ -170,7 +170,7 @@ module fec_forney
       out_data <= 40'd0;
       out_first <= 1'b0;
       out_mark <= 1'b0;
-      out_side <= 2'b00;
+      out_side <= 1'b0;
       codeword_ok <= 1'b0;
       codeword_open <= 1'b0;
       gap_seen <= 1'b0;

@@ -8,11 +8,11 @@ module fec_syndrome
   input  logic                            in_valid,
   input  logic [39:0]                     in_data,
   input  logic                            in_first,
-  input  logic [1:0]                      in_side,
+  input  logic                            in_side,
   output logic                            slot_valid,
   output logic [39:0]                     slot_data,
   output logic                            slot_first,
-  output logic [1:0]                      slot_side,
+  output logic                            slot_side,
   output logic                            slot_member,
   output logic                            slot_last,
   output logic                            syndrome_due,
@@ -39,7 +39,7 @@ module fec_syndrome
     if (!rst_n) begin
       slot_valid <= 1'b0;
       slot_first <= 1'b0;
-      slot_side <= 2'b00;
+      slot_side <= 1'b0;
     end else begin
       slot_valid <= in_valid;
       slot_first <= in_valid & in_first;

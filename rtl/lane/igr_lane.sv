@@ -43,7 +43,7 @@ module igr_lane
   logic                   fec_in_valid;
   logic [39:0]            fec_in_data;
   logic                   fec_in_first;
-  logic [1:0]             fec_in_side;
+  logic                   fec_in_side;
   logic                   locked;
   logic [7:0]             slips;
 
@@ -52,9 +52,7 @@ module igr_lane
   logic [39:0]            fec_out_data;
   logic                   fec_out_first;
   logic                   fec_out_mark;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]             fec_out_side;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   fec_out_side;
   logic                   stat_valid;
   logic [4:0]             stat_corrected;
   logic                   stat_marked;
@@ -190,7 +188,7 @@ module igr_lane
     .fec_data       (fec_out_data),
     .fec_first      (fec_out_first),
     .fec_mark       (fec_out_mark),
-    .fec_lol        (fec_out_side[1]),
+    .fec_lol        (fec_out_side),
     .block_valid    (block_valid),
     .block_sync     (block_sync),
     .block_payload  (block_payload),

@@ -13,7 +13,7 @@ module lane_lock
   output logic        fec_valid,
   output logic [39:0] fec_data,
   output logic        fec_first,
-  output logic [1:0]  fec_side,
+  output logic        fec_side,
 
   // Decoder feedback
   input  logic        fail_pulse,
@@ -218,11 +218,11 @@ module lane_lock
     if (!rst_n) begin
       fec_valid <= 1'b0;
       fec_first <= 1'b0;
-      fec_side <= 2'b00;
+      fec_side <= 1'b0;
     end else begin
       fec_valid <= rx_valid;
       fec_first <= word_first;
-      fec_side <= {lose_lock, (locked || gain_lock) && !lose_lock};
+      fec_side <= lose_lock;
     end
   end
 

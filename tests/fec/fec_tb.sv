@@ -12,12 +12,12 @@ module fec_tb;
   logic        in_valid;
   logic [39:0] in_data;
   logic        in_first;
-  logic [1:0]  in_side;
+  logic        in_side;
   logic        out_valid;
   logic [39:0] out_data;
   logic        out_first;
   logic        out_mark;
-  logic [1:0]  out_side;
+  logic        out_side;
   logic        stat_valid;
   logic [4:0]  stat_corrected;
   logic        stat_marked;
@@ -27,12 +27,12 @@ module fec_tb;
   logic [7:0]  lat_last;
   logic [7:0]  lat_max;
 
-  logic [43:0] stimulus [MAX_CYCLES];
-  logic [44:0] expected_output [MAX_CYCLES];
+  logic [42:0] stimulus [MAX_CYCLES];
+  logic [43:0] expected_output [MAX_CYCLES];
   logic [25:0] expected_status [MAX_CYCLES];
   logic [31:0] cycle_total [1];
 
-  logic [44:0] actual_output;
+  logic [43:0] actual_output;
   logic [25:0] actual_status;
 
   int cycles;
@@ -80,11 +80,11 @@ module fec_tb;
 
   // Drive one stimulus slot, idle past the end
   task automatic drive(input int cycle);
-    logic [43:0] slot;
-    slot = (cycle < cycles) ? stimulus[cycle] : 44'd0;
-    in_valid = slot[43];
-    in_first = slot[42];
-    in_side = slot[41:40];
+    logic [42:0] slot;
+    slot = (cycle < cycles) ? stimulus[cycle] : 43'd0;
+    in_valid = slot[42];
+    in_first = slot[41];
+    in_side = slot[40];
     in_data = slot[39:0];
   endtask
 
@@ -104,7 +104,7 @@ module fec_tb;
                  expected_status[cycle]);
       end
     end
-    if (expected_output[cycle][44]) begin
+    if (expected_output[cycle][43]) begin
       checked_words++;
     end
     if (expected_status[cycle][25]) begin
@@ -130,7 +130,7 @@ module fec_tb;
     rst_n = 1'b0;
     in_valid = 1'b0;
     in_first = 1'b0;
-    in_side = 2'b00;
+    in_side = 1'b0;
     in_data = 40'd0;
     repeat (RESET_CYCLES) @(posedge clk_core);
     @(negedge clk_core);

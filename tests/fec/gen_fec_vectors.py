@@ -17,7 +17,7 @@ rng = random.Random(0x544)
 
 
 def random_side():
-    return rng.randrange(4)
+    return rng.randrange(2)
 
 
 def idle(count):
@@ -192,14 +192,14 @@ def main():
 
     with open(os.path.join(OUTPUT_DIR, "stimulus.hex"), "w") as handle:
         for slot in slots:
-            word = (int(slot.valid) << 43) | (int(slot.first) << 42) \
+            word = (int(slot.valid) << 42) | (int(slot.first) << 41) \
                 | (slot.side << 40) | slot.data
             handle.write(f"{word:011x}\n")
     with open(os.path.join(OUTPUT_DIR, "expected_output.hex"), "w") as handle:
         for out in expected_out:
-            word = (int(out.valid) << 44) | (int(out.first) << 43) \
-                | (int(out.mark) << 42) | (out.side << 40) | out.data
-            handle.write(f"{word:012x}\n")
+            word = (int(out.valid) << 43) | (int(out.first) << 42) \
+                | (int(out.mark) << 41) | (out.side << 40) | out.data
+            handle.write(f"{word:011x}\n")
     with open(os.path.join(OUTPUT_DIR, "expected_status.hex"), "w") as handle:
         handle.write("\n".join(status_lines) + "\n")
     with open(os.path.join(OUTPUT_DIR, "cycles.hex"), "w") as handle:
