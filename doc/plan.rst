@@ -808,6 +808,13 @@ that needs it, and leaves the outlines as they are.
        flag as unread and removed, while the buffer macro still stored the flag, which kept its
        two registers in the lock and syndrome stages. Nothing in the lane reads it.
      - two lane flops fewer
+   * - the merge's first and last flags are one packed word per lane, in place of a
+       two-dimensional array of single bits
+     - sign-off's register comparison with the RTL found the next states of 418 merge registers
+       different, all of them the flags or registers whose next state depends on them, although synthesis keeps every
+       register under its own name and moves none (run r11). With the packed flags it proves
+       all of them, so the merge needs no entry as retimed registers.
+     - none in function, the same 10,699 top flops
 
 Functional ECO
 ==============

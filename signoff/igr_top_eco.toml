@@ -103,8 +103,3 @@ reason = "the layout swaps every flop for its scan twin and stitches the chains 
 what = "unread_input"
 names = ["hin_data[46]", "hin_data[47]"]
 reason = "bits 47:46 of a configuration flit are reserved and ignored, as the interface specification states"
-
-# Registers that synthesis restructured
-[[retimed]]
-registers = ["u_record.u_merge.*"]
-reason = "synthesis restructures the merge's candidate and bound registers; the equivalence proof of the top's last netlist against the RTL (make equiv) covers them"

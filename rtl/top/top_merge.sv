@@ -31,14 +31,16 @@ module top_merge (
   localparam int TRIG = 4;
 
   // Lane line buffers, entry 0 is the head
-  logic [255:0] buf_data   [LANES][DEPTH];
-  logic         buf_first  [LANES][DEPTH];
-  logic         buf_last   [LANES][DEPTH];
-  logic [1:0]   buf_count  [LANES];
-  logic [255:0] next_data  [LANES][DEPTH];
-  logic         next_first [LANES][DEPTH];
-  logic         next_last  [LANES][DEPTH];
-  logic [1:0]   next_count [LANES];
+  // The first and last flags are one packed word per lane. As single-bit elements of a
+  // two-dimensional array, sign-off's register comparison with the RTL could not prove them (run r11).
+  logic [255:0]     buf_data   [LANES][DEPTH];
+  logic [DEPTH-1:0] buf_first  [LANES];
+  logic [DEPTH-1:0] buf_last   [LANES];
+  logic [1:0]       buf_count  [LANES];
+  logic [255:0]     next_data  [LANES][DEPTH];
+  logic [DEPTH-1:0] next_first [LANES];
+  logic [DEPTH-1:0] next_last  [LANES];
+  logic [1:0]       next_count [LANES];
   logic [3:0]   ready_q;
   logic [3:0]   head_valid;
   logic [3:0]   head_first;
