@@ -177,6 +177,16 @@ Runs
      - 0
      - as r09
      - 7,801 um2
+   * - r11
+     - lane, top
+     - synthesis, rtl check of the top on its synthesized netlist (PASS)
+     - estimate only
+     -
+     -
+     - not routed
+     - not routed
+     - 75,384 / 38,955
+     - 14,588.0 / 12,572.4 um2 synthesized
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
