@@ -702,7 +702,7 @@ scan flop has an asynchronous one. Only the synchronizers are asynchronous, and 
 scanned. ``test_mode`` holds the synchronized resets released. The top releases each lane through
 one pipeline register at the partition, so all four lanes leave reset in the same cycle, one cycle
 after the top's core logic. The lane uses that register's output directly and does not register
-its reset again.
+its reset again, so it has no test mode input of its own.
 
 A core reset alone resets the top's core logic and all four lanes. Configuration returns to its
 reset values (capture disabled), counters clear, the windows and queues empty, the lanes hunt,
@@ -990,6 +990,42 @@ Vt rule
 At most 25% of the cells may be SLVT. Synthesis starts from RVT and LVT cells and uses SLVT only
 where the slow corner needs it, mainly on the locator array and the Chien update. The count is
 measured on the final netlist by the project's own script.
+
+RTL changes after freeze
+========================
+
+The RTL was frozen at commit a2f5127. A later change names the report, review finding or test
+that needs it, and leaves the outlines as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - change
+     - reason
+     - effect on the netlist
+   * - the lane invariants are held off until the first reset (assertions only)
+     - the top's gate-level runs of run r05 fired them at the first clock edge, before the lane
+       reset register had taken the reset
+     - none
+   * - ``test_mode`` is taken off the lane's ports
+     - the lane's sign-off structure check found the input unread (run r04), and it stood as an
+       allowed unread input since. The lane takes its reset from the top's pipeline register,
+       which the top's own ``test_mode`` holds released.
+     - one lane pin fewer, no lane cell
+   * - the FEC decoder carries only the loss-of-lock flag of each slot, and the FEC buffer no
+       longer stores the lock flag
+     - the lane's synthesis record listed the buffer's and the Forney stage's copies of the lock
+       flag as unread and removed, while the buffer macro still stored the flag, which kept its
+       two registers in the lock and syndrome stages. Nothing in the lane reads it.
+     - two lane flops fewer
+   * - the merge's first and last flags are one packed word per lane, in place of a
+       two-dimensional array of single bits
+     - sign-off's register comparison with the RTL found the next states of 418 merge registers
+       different, all of them the flags or registers whose next state depends on them, although synthesis keeps every
+       register under its own name and moves none (run r15). With the packed flags it proves
+       all of them, so the merge needs no entry as retimed registers.
+     - none in function, the same 10,699 top flops
 
 Functional ECO
 ==============
