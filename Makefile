@@ -167,7 +167,7 @@ check-eco: $(ECO_LANE)/final.odb
 	$(PYTHON) scripts/check_eco.py --start tests/cases/eco_bad/start.def --final tests/cases/eco_bad/final.def \
 	  --limit 2 --expect tests/cases/eco_bad/expected.txt
 
-eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds $(ECO_LANE)/final_small.png check-eco
+eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds $(ECO_LANE)/final_small.png check-eco eco-arcs
 
 # Top synthesis, with the lane as a black box
 $(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/igr_top.func.sdc tools/tools.mk FORCE
@@ -279,6 +279,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory eco-bench" \
   "$(MAKE) --no-print-directory eco-top-bench" \
   "$(MAKE) --no-print-directory check-eco" \
+  "$(MAKE) --no-print-directory eco-arcs" \
   "$(MAKE) --no-print-directory scan-shift-eco" \
   "$(MAKE) --no-print-directory equiv-eco"
 

@@ -82,3 +82,15 @@ eco-top-bench: $(ECO_TOP_BENCH)/Vigr_top_tb
 	  grep -E "BENCH (PASS|FAIL)" $(ECO_TOP_BENCH)/$$run.log; \
 	  grep -q "BENCH PASS" $(ECO_TOP_BENCH)/$$run.log || { tail -20 $(ECO_TOP_BENCH)/$$run.log; exit 1; }; \
 	done
+
+# Hold the revised lane's port timing to the base lane's at both corners, and see the check fail on a bad case
+# The ECO changes no port, so every arc of every port counts as one that it must leave alone.
+ECO_ARC_CORNERS := SS FF
+
+.PHONY: eco-arcs
+
+eco-arcs: build/igr_lane/views/igr_lane.lef $(ECO)/igr_lane/views/igr_lane.lef
+	$(PYTHON) scripts/compare_arcs.py --limit 1 $(foreach corner,$(ECO_ARC_CORNERS),\
+	  --pair $(corner) build/igr_lane/views/igr_lane_$(corner).lib $(ECO)/igr_lane/views/igr_lane_$(corner).lib)
+	$(PYTHON) scripts/compare_arcs.py --pair SS tests/cases/arcs_bad/base.lib tests/cases/arcs_bad/revised.lib \
+	  --expect tests/cases/arcs_bad/expected.txt
