@@ -161,11 +161,13 @@ $(ECO_TOP)/final.def: $(TOP)/final.odb
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef flow/merge_gds.py
 	$(call merge_gds,$(ECO_TOP),$(KIT_GDS) $(ECO_LANE)/final.gds,$(KIT_LEFS) $(ECO_LANE)/views/igr_lane.lef $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_128x64.lef fakeram7_256x256.lef))
 
-# Hold the revision to its frozen parts and its cell budget, and see the check fail on a bad case
+# Hold the revision to its frozen parts and its cell budget, and see the check fail on bad cases
 check-eco: $(ECO_LANE)/final.odb
 	$(PYTHON) scripts/check_eco.py --start $(LANE)/final.def --final $(ECO_LANE)/final.def --limit 400
 	$(PYTHON) scripts/check_eco.py --start tests/cases/eco_bad/start.def --final tests/cases/eco_bad/final.def \
 	  --limit 2 --expect tests/cases/eco_bad/expected.txt
+	$(PYTHON) scripts/check_eco.py --start tests/cases/eco_budget_bad/start.def --final tests/cases/eco_budget_bad/final.def \
+	  --limit 5 --expect tests/cases/eco_budget_bad/expected.txt
 
 eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds $(ECO_LANE)/final_small.png check-eco eco-arcs
 

@@ -47,7 +47,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold an ECO's final layout to the frozen one.")
     parser.add_argument("--start", required=True, help="DEF of the frozen layout")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
-    parser.add_argument("--limit", type=int, default=400, help="cells added or moved, at most")
+    parser.add_argument("--limit", type=int, default=400, help="cells added and moved together, at most")
     parser.add_argument("--expect", help="file of the faults that a bad case must show")
     options = parser.parse_args()
 
@@ -86,19 +86,23 @@ def main():
     joined = sum(len(final_clocks[net] - start_clocks[net]) for net in start_clocks if net in final_clocks)
     print(f"  {len(tree)} tree cells, {joined} new sinks on existing leaves")
 
-    print("checking cells added, moved, resized and removed")
+    # Count the budget as one sum: cells added, plus base cells moved
+    # A base cell that was resized or removed is disturbed as much as one that was moved, so it
+    # counts as moved, and each base cell counts once.
+    print("checking the cell budget, added and moved together")
     logic_start = {name: value for name, value in start.items() if not FILL.match(value[0])}
     logic_final = {name: value for name, value in final.items() if not FILL.match(value[0])}
     added = [name for name in logic_final if name not in logic_start]
     removed = [name for name in logic_start if name not in logic_final]
-    moved = [name for name in logic_start if name in logic_final and logic_start[name][1] != logic_final[name][1]]
+    placed = [name for name in logic_start if name in logic_final and logic_start[name][1] != logic_final[name][1]]
     resized = [name for name in logic_start if name in logic_final and logic_start[name][0] != logic_final[name][0]]
-    touched = len(added) + len(set(moved) | set(resized)) + len(removed)
+    moved = set(placed) | set(resized) | set(removed)
+    budget = len(added) + len(moved)
     print(f"  {len(logic_start)} cells before, {len(logic_final)} after: {len(added)} added, "
-          f"{len(moved)} moved, {len(resized)} resized, {len(removed)} removed")
-    print(f"  {touched} cells added, moved, resized or removed (at most {options.limit})")
-    if touched > options.limit:
-        faults.append(f"disturbance: {touched} cells added, moved, resized or removed, over {options.limit}")
+          f"{len(placed)} moved, {len(resized)} resized, {len(removed)} removed")
+    print(f"  budget: {len(added)} added + {len(moved)} moved, resized or removed = {budget} (at most {options.limit})")
+    if budget > options.limit:
+        faults.append(f"disturbance: {budget} cells added or moved, over {options.limit}")
 
     for fault in faults:
         print(f"FAIL {fault}")
