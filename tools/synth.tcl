@@ -47,6 +47,17 @@ close $list
 if {$::env(SYNTH_BLACKBOX) ne ""} {
   foreach box $::env(SYNTH_BLACKBOX) { read_rtl -blackbox $box }
 }
+
+# Build the named units once each as modules of their own, with the ports of the text
+# The units that an ECO leaves alone then come out as in the base revision, cell for cell, when
+# the ECO's run takes the times at their ports from the base run's borders file.
+set keep [expr {[info exists ::env(SYNTH_KEEP)] ? $::env(SYNTH_KEEP) : ""}]
+if {$keep ne ""} { set_keep_hierarchy -ports {*}$keep }
+set borders {}
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+  set borders [list -borders $::env(SYNTH_BORDERS)]
+}
+
 read_rtl -top $top {*}$files
 link_design
 
@@ -58,8 +69,11 @@ puts "clock gates kept: [llength $gates]"
 read_sdc -read_dir /opt/signoff $sdc
 
 # Keep the synthesis stages, which guide the equivalence proof
-synthesize -effort medium -stages $out/stages
+synthesize -effort medium -stages $out/stages {*}$borders
 report_results
+report_borders > $out/synth.borders.txt
 report_cell_usage -flat > $out/synth.cells.txt
 report_checks -path_count 20 > $out/synth.timing.txt
-write_netlist $out/synth.v
+
+# Write one flat module, with each kept unit's cells named under its instance path
+write_netlist -flat -paths $out/synth.v

@@ -23,12 +23,13 @@ export THREADS
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_TOOL   = $(GATESYN) --version
 
-# synth BLOCK TOP BLACKBOX RESETS: run the synthesis script on the file list in build/BLOCK
+# synth DIR TOP BLACKBOX RESETS SDC [UNITS] [BORDERS]: run the synthesis script on the file list in DIR
+# UNITS are modules built once each, and BORDERS an earlier run's times at their ports.
 define synth
-	SYNTH_TOP=$(2) SYNTH_BLACKBOX="$(3)" SYNTH_RESETS="$(4)" SYNTH_DIR=build/$(1) \
-	SYNTH_SDC=constraints/$(1).func.sdc \
-	$(GATESYN) --run-record build/$(1)/synth.record.json $(SYNTH_SCRIPT) > build/$(1)/synth.log 2>&1 \
-	  || { tail -30 build/$(1)/synth.log; exit 1; }
+	SYNTH_TOP=$(2) SYNTH_BLACKBOX="$(3)" SYNTH_RESETS="$(4)" SYNTH_DIR=$(1) SYNTH_SDC=$(5) \
+	SYNTH_KEEP="$(6)" SYNTH_BORDERS="$(7)" \
+	$(GATESYN) --run-record $(1)/synth.record.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
 # Layout: one stage script in one session
