@@ -19,6 +19,9 @@ VIEW_CORNERS := SS TT FF
 LANE_PLAN := 76000
 TOP_PLAN := 26000
 
+# Lane units that synthesis builds once each, as modules of their own
+LANE_UNITS := fec_syndrome fec_ribm fec_chien fec_buffer fec_forney
+
 lane_rtl := $(shell $(PYTHON) scripts/design_files.py designs/igr_lane.json)
 top_rtl := $(shell $(PYTHON) scripts/design_files.py designs/igr_top.json)
 layout_common := flow/lib.tcl $(LAYOUT_HOOKS) tools/tools.mk
@@ -48,7 +51,9 @@ $(LANE)/synth.sig: $(lane_rtl) designs/igr_lane.json $(SYNTH_SCRIPT) constraints
 
 $(LANE)/synth.v: $(LANE)/synth.sig
 	$(PYTHON) scripts/design_files.py designs/igr_lane.json | tr ' ' '\n' > $(LANE)/files.f
-	$(call synth,igr_lane,igr_lane,,rst_core_n)
+	$(call synth,$(LANE),igr_lane,,rst_core_n,constraints/igr_lane.func.sdc,$(LANE_UNITS))
+
+$(LANE)/synth.borders.txt: $(LANE)/synth.v ;
 
 $(LANE)/counts.json: $(LANE)/synth.v scripts/cell_counts.py
 	$(PYTHON) scripts/cell_counts.py $< --json $@ --plan $(LANE_PLAN) --async-pattern u_rst_
@@ -112,15 +117,14 @@ ECO_LANE := $(ECO)/igr_lane
 $(eco_lane_rtl): $(ECO)/rtl.stamp ;
 
 # Synthesize the patched RTL, the reference of the revision's equivalence proofs
-$(ECO_LANE)/synth.sig: $(eco_lane_rtl) designs/igr_lane_eco.json $(SYNTH_SCRIPT) constraints/igr_lane.func.sdc tools/tools.mk FORCE
+# The FEC units are built with the times that the base run gave their ports, so those that the
+# patch leaves alone come out as in the base netlist, and the proof compares like with like.
+$(ECO_LANE)/synth.sig: $(eco_lane_rtl) designs/igr_lane_eco.json $(SYNTH_SCRIPT) constraints/igr_lane.func.sdc tools/tools.mk $(LANE)/synth.borders.txt FORCE
 	$(call stamp,$(shell $(SYNTH_TOOL)))
 
 $(ECO_LANE)/synth.v: $(ECO_LANE)/synth.sig
 	$(PYTHON) scripts/design_files.py designs/igr_lane_eco.json | tr ' ' '\n' > $(ECO_LANE)/files.f
-	SYNTH_TOP=igr_lane SYNTH_BLACKBOX="" SYNTH_RESETS="rst_core_n" SYNTH_DIR=$(ECO_LANE) \
-	SYNTH_SDC=constraints/igr_lane.func.sdc \
-	$(GATESYN) --run-record $(ECO_LANE)/synth.record.json $(SYNTH_SCRIPT) > $(ECO_LANE)/synth.log 2>&1 \
-	  || { tail -30 $(ECO_LANE)/synth.log; exit 1; }
+	$(call synth,$(ECO_LANE),igr_lane,,rst_core_n,constraints/igr_lane.func.sdc,$(LANE_UNITS),$(LANE)/synth.borders.txt)
 
 # Edit, place and route the revision on the routed and filled lane
 $(ECO_LANE)/final.sig: $(LANE)/final.odb flow/igr_lane/setup.tcl flow/igr_lane/eco.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
@@ -177,7 +181,7 @@ $(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/ig
 
 $(TOP)/synth.v: $(TOP)/synth.sig
 	$(PYTHON) scripts/design_files.py designs/igr_top.json | tr ' ' '\n' > $(TOP)/files.f
-	$(call synth,igr_top,igr_top,igr_lane,rst_core_n rst_host_n)
+	$(call synth,$(TOP),igr_top,igr_lane,rst_core_n rst_host_n,constraints/igr_top.func.sdc)
 
 $(TOP)/counts.json: $(TOP)/synth.v scripts/cell_counts.py
 	$(PYTHON) scripts/cell_counts.py $< --json $@ --plan $(TOP_PLAN) --async-pattern u_rst_
