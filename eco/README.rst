@@ -114,7 +114,7 @@ Size
 ----
 
 Synthesis of the whole lane at the slow corner gives these counts for the frozen RTL and the
-patched copy.
+patched copy, with the FEC units built as units in both (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -125,25 +125,34 @@ patched copy.
      - ECO
      - Difference
    * - Cells
-     - 75,332
-     - 75,823
-     - +491
+     - 74,658
+     - 74,580
+     - -78
    * - Flops
-     - 15,923
-     - 15,927
+     - 15,926
+     - 15,930
      - +4
 
-Most of the difference is synthesis restructuring the locator array and the register read mux
-around their new inputs, not logic of the ECO. The layout therefore does not take the patched
-netlist. The ECO's own logic is 55 gates and 4 flops, and it is edited into the routed lane by
-hand.
+The difference comes from synthesis rebuilding the register read mux and the rest of the flat
+logic around the new inputs, not from logic of the ECO. The layout therefore does not take the
+patched netlist. The ECO's own logic is 54 gates and 4 flops, and it is edited into the routed lane
+by a script.
+
+The patched netlist is the reference of the sign-off equivalence check, which compares it register
+by register with the edited lane. Both revisions build the FEC units (``fec_syndrome``,
+``fec_ribm``, ``fec_chien``, ``fec_buffer`` and ``fec_forney``) once each as units of their own,
+and the ECO's run takes the times at the units' ports from the base run. The four units that the
+patch leaves alone then come out cell for cell as in the base netlist, so the check compares like
+structures. Flat, the Chien search came out differently in the two runs and three of its
+registers stayed undecided (run r08).
 
 Layout
 ------
 
 ``flow/igr_lane/eco.tcl`` opens the routed and filled base lane (``build/igr_lane/final.odb``)
-and edits it in place. The macros, the power grid, the pins and the clock tree stay as they are,
-and the clock tree's cells are held in place while the edits are legalized.
+and edits it in place. The macros, the power grid, the pins and the clock tree stay as they are.
+The script finds every register that it uses by the name that synthesis kept, without the suffix
+of its cell kind, so it runs on any rebuild of the base lane.
 
 .. list-table::
    :header-rows: 1
@@ -152,12 +161,12 @@ and the clock tree's cells are held in place while the edits are legalized.
    * - Part
      - Cells
    * - Flit decode
-     - 24 gates on the inverted outputs of the lane's ring input register: a write to 0x003, a
-       read of 0x003 and a read of 0x000 at hop 1, and the write data and reset inverted
+     - 23 gates on the inverted outputs of the lane's ring input register: a write to 0x003, a
+       read of 0x003 and a read of 0x000 at hop 1, and the write data inverted
    * - ``deg_threshold[3:0]``
      - 4 SDFHx1 flops named as synthesis names them, and for each an inverter and an AO221 for the
-       write enable and the reset to 15, on the clock leaf and scan enable of
-       ``u_regs.capture_enable``, and inserted into its scan chain behind it
+       write enable and the reset to 15, on the scan enable of ``u_regs.capture_enable``, inserted
+       into its scan chain behind it, and on the nearest clock leaf that clocks no port register
    * - Read data
      - 10 gates before the D pins of ``u_regs.ring_out_data[3:0]``, which return the threshold at
        0x003 and the new ``LANE_ID_REV`` at 0x000
@@ -165,20 +174,50 @@ and the clock tree's cells are held in place while the edits are legalized.
      - 13 gates: ``bm_length > deg_threshold`` as a majority chain on the flops' inverted outputs,
        ANDed with ``result_valid`` and the reset and ORed into the D pin of ``result_mark``
 
+The revised lane is placed in the base top's layout, which was closed on the base lane's port
+timing. The edits therefore keep off the port paths:
+
+* the cells of the port paths, from each data input to its first registers and from the last
+  registers to each output, are held in place while the edits are legalized;
+* a register that launches to an output feeds the new logic through one buffer beside it, so its
+  own net gains a single nearby pin (in run r12 bit 40 of the ring input register, the last flop
+  of scan chain 0);
+* the new flops join a clock leaf with no port register on it, since four more sinks delay every
+  flop of their leaf;
+* the reset is taken from leaves of its buffer tree beside the new gates, in the polarity that
+  each gate needs, and not from the net behind the port's buffer, which every reset path shares.
+
+In run r12 the revised lane's port arcs still moved by up to 3.2 ps at SS: ``scan_out[0]``, whose
+flop the decode must read, and three ``cap_data`` outputs beside the new decode gates. The miss is
+listed in signoff/pending.
+
 Gates that a register's D pin takes over, and the compare, are placed beside that register, and
 the others at the centre of the pins that they connect. The router then places and routes the
-changed cells and nets, and timing is repaired to 5 ps at both corners. The frozen lane has less
-hold margin at FF than the routed stage's 10 ps, so the repair works to 5 ps, which keeps it on
-the paths that the edits changed.
+changed cells and nets. The routed repair works at the routed stage's margins, 5 ps of setup and
+10 ps of hold at both corners, with every cell and net of the base layout held, so it sizes and
+buffers only the added cells and the nets that they drive. Paths that the edits did not touch keep
+the base's cells, also where they meet hold by less than that margin.
 
 ``make eco`` runs the benches, synthesizes the patched RTL (the reference of the sign-off
 equivalence check), edits the lane, writes its GDS and views, merges the top's unchanged layout
-with the revised lane, and runs ``check-eco``. ``scripts/check_eco.py`` compares the two DEF files.
-It fails if the outline, pins, power grid, a macro or a clock tree cell changed, if a clock net
-lost a sink or a new clock net appeared, or if more than 400 cells were added, moved, resized or
-removed. Fill cells are not counted. ``tests/cases/eco_bad`` is a small bad case that must fail
-on each of these. ``make equiv-eco`` proves the edited netlist equal to the patched RTL, and
-``make scan-shift-eco`` shifts a pattern through every chain of it.
+with the revised lane, and runs ``check-eco`` and ``eco-arcs``.
+
+``scripts/check_eco.py`` compares the two DEF files. It fails if the outline, pins, power grid, a
+macro or a clock tree cell changed, if a clock net lost a sink or a new clock net appeared, or if
+the cells added and the cells moved are more than 400 together. A base cell that was resized or
+removed counts as moved, and fill cells are not counted. ``tests/cases/eco_bad`` is a small bad
+case that must fail on each of these, and ``tests/cases/eco_budget_bad`` one that must fail on the
+sum where its added and moved cells would each pass alone.
+
+``scripts/compare_arcs.py`` (``make eco-arcs``) compares the Liberty views of the two lanes at SS
+and FF, arc by arc at every port: setup and hold constraints and clock to output, early and late,
+over the points of each base table. It fails where an arc moves by more than 1 ps or is missing.
+The ECO changes no port, so every port arc counts. The clock pin's minimum period and pulse width
+follow the lane's inner paths and are only printed. ``tests/cases/arcs_bad`` is a bad case that
+must fail.
+
+``make equiv-eco`` proves the edited netlist equal to the patched RTL, and ``make scan-shift-eco``
+shifts a pattern through every chain of it.
 
 The revision has its own sign-off configurations, ``signoff/igr_lane_eco.toml`` and
 ``signoff/igr_top_eco.toml``, with the same locked limits. The lane's has a [frozen] table against

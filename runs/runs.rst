@@ -177,6 +177,16 @@ Runs
      - 0
      - as r09
      - 7,801 um2
+   * - r12
+     - lane (rebuilt, FEC units kept), lane ECO
+     - lane final stage; ECO GDS not merged, slack and equiv PASS
+     - +6.9 ps (lane, flow), +6.2 ps (ECO, sign-off)
+     - 0
+     - +12.6 ps (lane, flow), +12.3 ps (ECO, sign-off)
+     - 13 global markers, cleared (lane)
+     - 0
+     - 74,658 synthesized, 89,197 placed; ECO 59 added, 12 moved
+     - not recorded
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
