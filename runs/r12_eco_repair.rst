@@ -145,6 +145,11 @@ ECO lane, ``signoff run signoff/igr_lane_eco.toml --only slack --out build/so_ec
 Setup is +6.2 ps at SS (``ring_in_data[45]`` into the ring input register, a base path) and hold
 +12.3 ps at FF, against +1.2 ps and +9.2 ps in r08.
 
-Not run: the whole sign-off of either lane, the benches, ``make scan-shift-eco``, the GDS of the
-rebuilt base lane and of the ECO lane, and any run of the top. The top with the
-revised lanes was not timed, and the base top must be rebuilt on the rebuilt lane first.
+``signoff run signoff/igr_lane_eco.toml --only frozen,goals`` passes pins, pin order and outline
+and gives 59 cells added, 12 moved, none resized or removed, and 150 nets rerouted; the goals of
+at most 400 added and 400 moved pass, and its other goals have no figure in a partial run. ``make
+scan-shift-eco`` passes on 8 of 8 chains, chain 2 four flops longer (1,995).
+
+Not run: the whole sign-off of either lane, the benches, the GDS of the rebuilt base lane and of
+the ECO lane, and any run of the top. The top with the revised lanes was not timed, and the base
+top must be rebuilt on the rebuilt lane first.
