@@ -73,7 +73,9 @@ only adds to hold, but the check takes no direction and it is not waived. ``cap_
 ``cap_data[46]`` and ``cap_data[101]`` come 1.0 to 2.1 ps later at SS, on nets, cells and clock
 leaves that are unchanged in the DEF, cell by cell. Timed alone in the layout tool every stage of
 ``cap_data[35]`` is a little slower, and the decode gates stand among these cells near the north
-edge, so the new wires beside them are the likely cause, which was not confirmed. The clock pin's
+edge, so the new wires beside them are the likely cause, which was not confirmed. A trial that put the decode beside the threshold register, with a buffer beside every
+ring input flop that it reads, moved other ``cap_data`` outputs instead (up to 1.6 ps), left
+``scan_out[0]`` at 3.4 ps and took 79 cells added and 20 moved, so it was not kept. The clock pin's
 minimum period, an inner figure that the ECO's own paths set, moved by 9.4 ps at SS and 7.3 ps at
 FF.
 
