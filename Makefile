@@ -96,7 +96,11 @@ $(LANE)/final.odb: $(LANE)/final.sig
 
 $(LANE)/final.def $(LANE)/final.v $(LANE)/final.json: $(LANE)/final.odb ;
 
-$(LANE)/final.gds: $(LANE)/final.odb flow/merge_gds.py
+# Merge the cell layouts when the routed database or the merge script changed
+$(LANE)/gds.sig: $(LANE)/final.odb flow/merge_gds.py FORCE
+	$(call stamp,merge)
+
+$(LANE)/final.gds: $(LANE)/gds.sig
 	$(call merge_gds,$(LANE),$(KIT_GDS),$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef))
 
 # Lane abstract and timing views for the top, one corner a session, from the routed lane
@@ -136,7 +140,10 @@ $(ECO_LANE)/final.odb: $(ECO_LANE)/final.sig
 
 $(ECO_LANE)/final.def $(ECO_LANE)/final.v $(ECO_LANE)/final.json: $(ECO_LANE)/final.odb ;
 
-$(ECO_LANE)/final.gds: $(ECO_LANE)/final.odb flow/merge_gds.py
+$(ECO_LANE)/gds.sig: $(ECO_LANE)/final.odb flow/merge_gds.py FORCE
+	$(call stamp,merge)
+
+$(ECO_LANE)/final.gds: $(ECO_LANE)/gds.sig
 	$(call merge_gds,$(ECO_LANE),$(KIT_GDS),$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef))
 
 # Views of the revision for the top, one corner a session
@@ -163,7 +170,10 @@ $(ECO_TOP)/final.def: $(TOP)/final.odb
 	@mkdir -p $(@D)
 	cp $(TOP)/final.def $@
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef flow/merge_gds.py
+$(ECO_TOP)/gds.sig: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef flow/merge_gds.py FORCE
+	$(call stamp,merge)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sig
 	$(call merge_gds,$(ECO_TOP),$(KIT_GDS) $(ECO_LANE)/final.gds,$(KIT_LEFS) $(ECO_LANE)/views/igr_lane.lef $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_128x64.lef fakeram7_256x256.lef))
 
 # Hold the revision to its frozen parts and its cell budget, and see the check fail on bad cases
@@ -287,7 +297,10 @@ $(TOP)/final.odb: $(TOP)/final.sig
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
-$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/merge_gds.py
+$(TOP)/gds.sig: $(TOP)/final.odb $(LANE)/final.gds flow/merge_gds.py FORCE
+	$(call stamp,merge)
+
+$(TOP)/final.gds: $(TOP)/gds.sig
 	$(call merge_gds,$(TOP),$(KIT_GDS) $(LANE)/final.gds,$(KIT_LEFS) $(LANE)/views/igr_lane.lef $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_128x64.lef fakeram7_256x256.lef))
 
 # Pictures of the placed and routed blocks
