@@ -60,9 +60,12 @@ put_macro [lindex $table 0] [expr {$middle - $fifo_width / 2 - $table_gap - 33.2
 put_macro [lindex $table 1] [expr {$middle + $fifo_width / 2 + $table_gap}] $y R0
 
 # Cut the rows around the macros and place taps
-# Rows left in the channels between lanes are too short for a tap, so they are dropped.
+# The 7.6 um rows in the channels between lanes are kept, with a tap at each end. Without them
+# the lanes leave a band of the core with no row at all, and the sign-off placement check stops
+# with a range error on any region's cells above that band (run r11). The rows of 1.7 and 2.3 um at
+# the side margins are still dropped.
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $lane_halo -halo_width_y $lane_halo -row_min_width 14
+  -halo_width_x $lane_halo -halo_width_y $lane_halo -row_min_width $row_min_width
 
 source flow/igr_top/pdn.tcl
 

@@ -24,6 +24,7 @@ set fifo_strap_inset 1.7
 set table_gap 20.0
 set trigger_width 40.0
 set tap_distance 25
+set row_min_width 5.0
 
 # Routing
 set signal_layers M2-M7
