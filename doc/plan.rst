@@ -675,6 +675,10 @@ wide, with each partition on the 0.048 um track pitch of M5 so that the router r
 partition pin, and 4.99 + 160.92 + 12 + 92.1 = 270 um high, 2.56:1. The north strip is 92 um so
 that an 84 um high 256x256 macro fits with its halos.
 
+The top's cell rows fill the strip and the six rows below the partitions, and run through the
+channels between partitions as rows of 7.6 um with a tap at each end. Each row height of the core
+then holds at least one row, which the sign-off placement check needs (run r11).
+
 Lane macros
 -----------
 
