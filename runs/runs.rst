@@ -177,6 +177,16 @@ Runs
      - 0
      - as r09
      - 7,801 um2
+   * - r11
+     - top
+     - GDS, placement check clean (sign-off groups placement, slack and electrical only)
+     - +2.7 ps (sign-off)
+     - 0
+     - +4.0 ps (sign-off)
+     - 178 global markers, cleared
+     - 0
+     - 39,212 synthesized, 58,942 placed
+     - 7,606 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
