@@ -27,8 +27,8 @@ The two numbers are not rows of one list:
   rows, and one more. The top gives 379 + 1 + 1 = 381. Without the six rows below the lanes it
   gives 373 + 0 + 1 = 374, and the small cases below follow the same count.
 
-Only the region check looks cells up this way. Cells outside regions are checked on every row of
-the same database without error, and a database with no gap in its rows passes whatever its
+Only cells in a region meet the error. Cells outside regions are checked on every row of the same
+database without error, and a database with no gap in its rows passes whatever its
 regions. Where a gap is short enough that the index stays inside the list (the last small case
 below), the check runs, and its verdict on regions above the gap may then rest on the wrong band.
 
