@@ -6,6 +6,9 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Clock tree edges, the same limit as at the top
+set_max_transition -clock_path 90 [all_clocks]
+
 # Hold scan and test inputs at their functional values
 # Scan shift and the reset bypass are timed in the shift mode only.
 set_case_analysis 0 [get_ports scan_en]

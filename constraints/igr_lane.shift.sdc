@@ -6,6 +6,9 @@ create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Clock tree edges, the same limit as at the top
+set_max_transition -clock_path 90 [all_clocks]
+
 # Hold the scan enable and test mode on for shifting
 # Shift mode times only the chains, with the resets held released.
 set_case_analysis 1 [get_ports scan_en]

@@ -12,6 +12,9 @@ create_clock -name clk_host -period $host_period [get_ports clk_host]
 set_clock_uncertainty -setup 25 [get_clocks clk_host]
 set_clock_uncertainty -hold 8 [get_clocks clk_host]
 
+# Clock tree edges, at every pin of both trees
+set_max_transition -clock_path 90 [all_clocks]
+
 # Hold scan and test inputs at their functional values
 # Scan shift and the reset bypass are timed in the shift mode only.
 set_case_analysis 0 [get_ports scan_en]
