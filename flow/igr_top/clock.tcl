@@ -22,17 +22,31 @@ foreach iterm [$core_net getITerms] {
 # Place the trunk from the corner pin up the west margin and east along the channel
 # The west margin holds no rows, so the first buffer stands in the rows below the lanes and
 # drives the whole climb to the channel. Along the channel one buffer stands above each lane's
-# clock pin, and wide wires carry the 173 um from one to the next.
+# clock pin. A repeater halves each 173 um span between two of them, since one wide wire of that
+# length gave the next buffer a 151 ps edge at SS.
 set net [add_clock_buffer clock_trunk_0 $trunk_buffer 3.0 1.5 $core_net]
 set trunk_nets [list $net]
 set net [add_clock_buffer clock_trunk_1 $trunk_buffer 3.0 $trunk_row $net]
 lappend trunk_nets $net
+set trunk_x 3.0
 set index 2
+set repeaters 0
 foreach lane $lanes {
   set pin_box [[[$block findInst $lane] findITerm clk_core] getBBox]
   set lane_x [ord::dbu_to_microns [$pin_box xCenter]]
+
+  # Repeat the trunk halfway along a long span
+  if {$lane_x - $trunk_x > $repeater_span} {
+    set net [add_clock_buffer clock_repeater_$lane $trunk_buffer [expr {($trunk_x + $lane_x) / 2.0}] $trunk_row $net]
+    lappend trunk_nets $net
+    incr repeaters
+  }
+
+  # Buffer the trunk above the lane's clock pin
   set net [add_clock_buffer clock_trunk_$index $trunk_buffer $lane_x $trunk_row $net]
   lappend trunk_nets $net
+  dict set lane_nets $lane $net
+  set trunk_x $lane_x
   incr index
 
   # Tap the lane's clock pin from the trunk buffer above it
@@ -46,12 +60,12 @@ foreach trunk $trunk_nets { assign_ndr -ndr clock_trunk -net [$trunk getName] }
 run_hook clock_trunk
 
 # Tap the top's own registers from the trunk between the middle lanes
-set middle [lindex $trunk_nets [expr {2 + [llength $lanes] / 2 - 1}]]
+set middle [dict get $lane_nets [lindex $lanes [expr {[llength $lanes] / 2 - 1}]]]
 set register_net [add_clock_buffer clock_tap_registers $tap_buffer {*}$register_tap $middle]
 foreach iterm $core_loads { $iterm connect $register_net }
 detailed_placement
 global_connect
-puts "trunk: $index buffers, taps for [llength $lanes] lanes and [llength $core_loads] top registers"
+puts "trunk: $index buffers and $repeaters repeaters, taps for [llength $lanes] lanes and [llength $core_loads] top registers"
 
 # Estimate clock wires on M5, where the trees' trunks run
 set_wire_rc -clock -layer M5
