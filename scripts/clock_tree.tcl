@@ -1,7 +1,7 @@
 # Clock tree arrivals and slews
 
 set clock_file [open $run/clock.tsv w]
-puts $clock_file "kind\tclock\tpartition\tpin\tcell\tearly\tlate\tslew"
+puts $clock_file "kind\tclock\tpartition\tpin\tcell\tearly\tlate\tslew\trole"
 
 # Name the partition that holds a pin, or the top
 proc partition_of {name} {
@@ -60,15 +60,51 @@ foreach lane $lanes {
     [get_property $pin slew_max]] "\t"]
 }
 
-# Record the slew at every pin that a clock reaches: buffers, gates and clock pins
+# Name a clock tree pin's role: a register or SRAM clock pin, or the input or output of a
+# buffer, inverter, clock gate or other logic such as a mux
+proc tree_role {pin} {
+  if {[get_property $pin is_register_clock]} {
+    return sink
+  }
+  set inst [get_property $pin instance]
+  if {[get_property $inst is_clock_gate]} {
+    return gate
+  }
+  set cell [get_property $inst liberty_cell]
+  if {$cell eq ""} {
+    return logic
+  }
+  if {[get_property $cell is_buffer]} {
+    return buffer
+  }
+  if {[get_property $cell is_inverter]} {
+    return inverter
+  }
+
+  # Count an SRAM's write clock as a sink too, though the timer checks it as no register clock
+  if {[get_property $pin is_clock]} {
+    return sink
+  }
+  return logic
+}
+
+# Record the slew at every pin that a clock reaches, and at the clock ports
 set tree_pins 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    puts $clock_file [join [list tree [get_name $clock] top [get_full_name $source] port {} {} \
+      [get_property $source slew_max] port] "\t"]
+    incr tree_pins
+  }
+}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin is_hierarchical]} continue
   set clock_names [lmap found [get_property $pin clocks] { get_name $found }]
   if {![llength $clock_names]} continue
   set name [get_full_name $pin]
   puts $clock_file [join [list tree [join $clock_names ,] [partition_of $name] $name \
-    [get_property [get_property $pin instance] ref_name] {} {} [get_property $pin slew_max]] "\t"]
+    [get_property [get_property $pin instance] ref_name] {} {} [get_property $pin slew_max] \
+    [tree_role $pin]] "\t"]
   incr tree_pins
 }
 puts "clock trees: $tree_pins pins"

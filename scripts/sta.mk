@@ -21,8 +21,10 @@ BLOCK_SKEW_PS      ?= 120
 HOST_SKEW_PS       ?= 60
 
 # Clock-path slew limit in ps
-# Left empty, it comes from set_max_transition -clock_path in each mode's constraints.
+# Left empty, it comes from set_max_transition -clock_path in each mode's constraints, the lane's
+# pins held to the tighter of both levels' limits.
 CLOCK_SLEW_PS ?=
+CLOCK_BAD_CASE := tests/cases/clock_tree_bad
 
 # Input folders, each with layout/final.v and parasitics/CORNER.spef as a sign-off run writes them
 # Point STA_LANE_OUT or STA_TOP_OUT at a folder without them (build/sta_missing) to see the check fail.
@@ -53,7 +55,7 @@ $(STA_PARASITICS)/%: THREADS := $(STA_THREADS)
 $(STA_RUN)/%: THREADS := $(STA_THREADS)
 
 # Checks
-.PHONY: flat-timing clock-tree
+.PHONY: flat-timing clock-tree clock-tree-bad
 
 flat-timing: $(addsuffix /figures.tsv,$(sta_sessions))
 	@$(PYTHON) scripts/sta_check.py timing --run $(STA_RUN) --corners $(STA_CORNERS) --modes $(STA_MODES) \
@@ -64,7 +66,16 @@ clock-tree: $(addsuffix /figures.tsv,$(sta_sessions))
 	  --pending $(STA_PENDING) \
 	  --lane-insertion $(LANE_INSERTION_PS) --block-insertion $(BLOCK_INSERTION_PS) \
 	  --lane-skew $(LANE_SKEW_PS) --block-skew $(BLOCK_SKEW_PS) --host-skew $(HOST_SKEW_PS) \
-	  --slew-limit "$(CLOCK_SLEW_PS)" --sdc constraints/igr_top.MODE.sdc constraints/igr_lane.MODE.sdc
+	  --slew-limit "$(CLOCK_SLEW_PS)" --top-sdc constraints/igr_top.MODE.sdc --lane-sdc constraints/igr_lane.MODE.sdc
+
+# Judge the same sessions against the bad case's lower limits, under which every level must miss
+clock-tree-bad: $(addsuffix /figures.tsv,$(sta_sessions))
+	@$(PYTHON) scripts/sta_check.py clock --run $(STA_RUN) --corners $(STA_CORNERS) --modes $(STA_MODES) \
+	  --pending $(STA_PENDING) \
+	  --lane-insertion $(LANE_INSERTION_PS) --block-insertion $(BLOCK_INSERTION_PS) \
+	  --lane-skew $(LANE_SKEW_PS) --block-skew $(BLOCK_SKEW_PS) --host-skew $(HOST_SKEW_PS) \
+	  --top-sdc $(CLOCK_BAD_CASE)/top.sdc --lane-sdc $(CLOCK_BAD_CASE)/lane.sdc \
+	  --expect $(CLOCK_BAD_CASE)/expected.txt
 
 # Stamp a level's database by content, without asking make to rebuild it
 # The flow reruns these databases, so a changed one is read again. The stem is STAGE/LEVEL.

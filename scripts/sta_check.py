@@ -8,6 +8,7 @@ import os
 import sys
 
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+ROLES = ("port", "buffer", "inverter", "gate", "logic", "sink")
 
 
 def read_pending(path):
@@ -143,22 +144,22 @@ def check_timing(args):
     return status
 
 
-def clock_slew_limit(templates, mode):
+def clock_slew_limit(path):
     # The first plain word after the options is the limit, in the constraints' unit (ps).
     limits = []
-    for template in templates:
-        path = template.replace("MODE", mode)
-        with open(path) as source:
-            for line in source:
-                words = line.split("#", 1)[0].split()
-                if not words or words[0] != "set_max_transition" or "-clock_path" not in words:
-                    continue
-                values = [word for word in words[1:] if not word.startswith("-")]
-                value = number(values[0]) if values else None
-                if value is None:
-                    raise ValueError(f"{path}: cannot read the limit of: {line.strip()}")
-                limits.append((value, path))
-    return min(limits) if limits else (None, None)
+    with open(path) as source:
+        for line in source:
+            words = line.split("#", 1)[0].split()
+            if not words or words[0] != "set_max_transition" or "-clock_path" not in words:
+                continue
+            values = [word for word in words[1:] if not word.startswith("-")]
+            value = number(values[0]) if values else None
+            if value is None:
+                raise ValueError(f"{path}: cannot read the limit of: {line.strip()}")
+            limits.append(value)
+    if not limits:
+        raise ValueError(f"{path} sets no set_max_transition -clock_path")
+    return min(limits)
 
 
 def statistics(values):
@@ -225,15 +226,24 @@ def latency_groups(corner, rows, args, verdict):
 
 
 def check_clock(args):
-    out = Report(os.path.join(args.run, "clock_tree.txt"))
+    out = Report(os.path.join(args.run, "clock_tree_bad.txt" if args.expect else "clock_tree.txt"))
     verdict = Verdict("clock_tree", args.pending)
     out(f"clock trees of igr_top with u_lane0 to u_lane3 as netlists, from {args.run}")
     slew_limits = {}
     for mode in args.modes:
         if args.slew_limit:
-            slew_limits[mode] = (float(args.slew_limit), "the command line")
-        else:
-            slew_limits[mode] = clock_slew_limit(args.sdc, mode)
+            limit = float(args.slew_limit)
+            slew_limits[mode] = {"top": (limit, "the command line"), "lane": (limit, "the command line")}
+            continue
+        top_sdc = args.top_sdc.replace("MODE", mode)
+        lane_sdc = args.lane_sdc.replace("MODE", mode)
+        try:
+            top_limit = clock_slew_limit(top_sdc)
+            lane_limit = min(top_limit, clock_slew_limit(lane_sdc))
+        except (OSError, ValueError) as problem:
+            verdict.error(f"{mode}: no clock-path slew limit to judge against: {problem}")
+            continue
+        slew_limits[mode] = {"top": (top_limit, top_sdc), "lane": (lane_limit, f"{top_sdc} and {lane_sdc}")}
 
     # Read each session's clock pins
     groups = []
@@ -257,23 +267,34 @@ def check_clock(args):
                 if pins:
                     details.append(pins)
 
-            # Slew at every pin of the trees
-            tree = [(number(row["slew"]), row["pin"], row["cell"]) for row in rows if row["kind"] == "tree"]
-            tree = [item for item in tree if item[0] is not None]
-            if not tree:
-                verdict.error(f"{corner} {mode}: no clock tree pins with a slew")
+            # Slew at every pin of the trees, lane pins against the tighter of both levels' limits
+            tree = [row for row in rows if row["kind"] == "tree"]
+            unread = [row["pin"] for row in tree if number(row["slew"]) is None or not row.get("role")]
+            if not tree or unread:
+                verdict.error(f"{corner} {mode}: {len(tree)} clock tree pins, {len(unread)} of them "
+                              f"without a slew or role{', such as ' + unread[0] if unread else ''}")
                 continue
-            worst = max(tree)
-            limit, source = slew_limits[mode]
-            if limit is None:
-                slews.append(f"{corner:6} {mode:6} {len(tree):7} {worst[0]:9.1f} {'-':>6} {'-':>6}  {worst[1]} ({worst[2]})")
+            if mode not in slew_limits:
                 continue
-            over = [item for item in tree if item[0] > limit]
-            slews.append(f"{corner:6} {mode:6} {len(tree):7} {worst[0]:9.1f} {limit:6g} {len(over):6}  "
-                         f"{worst[1]} ({worst[2]})")
-            verdict.judge(f"{corner}_{mode}_slew", bool(over),
-                          f"{len(over)} clock tree pins over {limit:g} ps from {source} "
-                          f"at {corner} in {mode}, worst {worst[0]:.1f} ps at {worst[1]}")
+            for level in ("top", "lane"):
+                limit, source = slew_limits[mode][level]
+                pins = [row for row in tree if (row["partition"] == "top") == (level == "top")]
+                if not pins:
+                    verdict.error(f"{corner} {mode}: no clock tree pins in the {level}")
+                    continue
+                for role in ROLES:
+                    found = [(number(row["slew"]), row["pin"], row["cell"]) for row in pins if row["role"] == role]
+                    if not found:
+                        continue
+                    worst = max(found)
+                    over = sum(1 for item in found if item[0] > limit)
+                    slews.append(f"{corner:6} {mode:6} {level:5} {role:9} {len(found):7} {worst[0]:9.1f} {limit:6g} "
+                                 f"{over:6}  {worst[1]} ({worst[2]})")
+                over = [(number(row["slew"]), row["pin"]) for row in pins if number(row["slew"]) > limit]
+                worst = max((number(row["slew"]), row["pin"]) for row in pins)
+                verdict.judge(f"{corner}_{mode}_{level}_slew", bool(over),
+                              f"{len(over)} clock tree pins in the {level} over {limit:g} ps from {source} "
+                              f"at {corner} in {mode}, worst {worst[0]:.1f} ps at {worst[1]}")
 
     # Judge insertion and skew of each group
     if groups:
@@ -300,12 +321,38 @@ def check_clock(args):
     # Print the slews
     if slews:
         out("clock tree slew in ps, at every pin that a clock reaches, against set_max_transition -clock_path")
-        out(f"{'corner':6} {'mode':6} {'pins':>7} {'max slew':>9} {'limit':>6} {'over':>6}  worst pin")
+        out(f"{'corner':6} {'mode':6} {'level':5} {'role':9} {'pins':>7} {'max slew':>9} {'limit':>6} {'over':>6}  worst pin")
         for line in slews:
             out(line)
-    status = verdict.close("clock tree", out)
+    if args.expect:
+        status = expect_misses(verdict, args.expect, out)
+    else:
+        status = verdict.close("clock tree", out)
     out.save()
     return status
+
+
+def expect_misses(verdict, path, out):
+    # A bad case passes only where every miss that it lists is seen, and nothing failed to run.
+    with open(path) as source:
+        expected = [line.split("#", 1)[0].strip() for line in source]
+    expected = [f"{verdict.prefix}_{key}" for key in expected if key]
+    failed = len(verdict.errors)
+    for text in verdict.errors:
+        out(f"FAIL {text}")
+    for key in expected:
+        if key in verdict.misses:
+            out(f"seen {key}: {'; '.join(verdict.misses[key])}")
+        else:
+            out(f"FAIL {key}: the bad case should miss it, and does not")
+            failed += 1
+    for key in sorted(set(verdict.misses) - set(expected)):
+        out(f"also {key}: {'; '.join(verdict.misses[key])}")
+    if not expected:
+        out(f"FAIL {path} lists no miss")
+        failed += 1
+    out(f"clock tree bad case {'FAIL' if failed else 'PASS'}: {len(expected)} misses expected")
+    return 1 if failed else 0
 
 
 def main():
@@ -321,7 +368,9 @@ def main():
     for name in ("lane-insertion", "block-insertion", "lane-skew", "block-skew", "host-skew"):
         clock.add_argument(f"--{name}", type=float, required=True, help="ps")
     clock.add_argument("--slew-limit", default="", help="ps; empty takes the constraints' own")
-    clock.add_argument("--sdc", nargs="+", required=True, help="constraint files, with MODE for the mode's name")
+    clock.add_argument("--top-sdc", required=True, help="the top's constraints, with MODE for the mode's name")
+    clock.add_argument("--lane-sdc", required=True, help="the lane's constraints, with MODE for the mode's name")
+    clock.add_argument("--expect", help="misses that a bad case must show, one key a line")
     args = parser.parse_args()
     if args.check == "timing":
         return check_timing(args)
