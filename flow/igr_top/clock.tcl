@@ -21,36 +21,34 @@ foreach iterm [$core_net getITerms] {
 
 # Place the trunk from the corner pin up the west margin and east along the channel
 # The west margin holds no rows, so the first buffer stands in the rows below the lanes and
-# drives the whole climb to the channel. Along the channel one buffer stands above each lane's
-# clock pin. A repeater halves each 173 um span between two of them, since one wide wire of that
-# length gave the next buffer a 151 ps edge at SS.
+# drives the whole climb to the channel. Along the channel, buffers stand at an even pitch from
+# above the west lane's clock pin to above the east lane's, at most trunk_span apart. One wide
+# wire over the 173 um from one lane to the next gave the next buffer a 151 ps edge at SS, and a
+# buffer above each lane with a repeater between them cost one stage more than this pitch.
 set net [add_clock_buffer clock_trunk_0 $trunk_buffer 3.0 1.5 $core_net]
 set trunk_nets [list $net]
 set net [add_clock_buffer clock_trunk_1 $trunk_buffer 3.0 $trunk_row $net]
 lappend trunk_nets $net
-set trunk_x 3.0
-set index 2
-set repeaters 0
-foreach lane $lanes {
-  set pin_box [[[$block findInst $lane] findITerm clk_core] getBBox]
-  set lane_x [ord::dbu_to_microns [$pin_box xCenter]]
-
-  # Repeat the trunk halfway along a long span
-  if {$lane_x - $trunk_x > $repeater_span} {
-    set net [add_clock_buffer clock_repeater_$lane $trunk_buffer [expr {($trunk_x + $lane_x) / 2.0}] $trunk_row $net]
-    lappend trunk_nets $net
-    incr repeaters
-  }
-
-  # Buffer the trunk above the lane's clock pin
-  set net [add_clock_buffer clock_trunk_$index $trunk_buffer $lane_x $trunk_row $net]
+set lane_xs [lmap lane $lanes { ord::dbu_to_microns [[[[$block findInst $lane] findITerm clk_core] getBBox] xCenter] }]
+set west_x [lindex $lane_xs 0]
+set spans [expr {int(ceil(([lindex $lane_xs end] - $west_x) / $trunk_span))}]
+set pitch [expr {([lindex $lane_xs end] - $west_x) / $spans}]
+set channel_nets {}
+for {set step 0} {$step <= $spans} {incr step} {
+  set net [add_clock_buffer clock_trunk_[expr {$step + 2}] $trunk_buffer [expr {$west_x + $step * $pitch}] $trunk_row $net]
   lappend trunk_nets $net
-  dict set lane_nets $lane $net
-  set trunk_x $lane_x
-  incr index
+  lappend channel_nets $net
+}
 
-  # Tap the lane's clock pin from the trunk buffer above it
-  set tap [add_clock_buffer clock_tap_$lane $tap_buffer $lane_x $tap_row $net]
+# Find the trunk net that passes above a point of the channel
+proc channel_net {x} {
+  global channel_nets west_x pitch
+  return [lindex $channel_nets [expr {int(floor(($x - $west_x) / $pitch + 1e-6))}]]
+}
+
+# Tap each lane's clock pin from the trunk above it
+foreach lane $lanes lane_x $lane_xs {
+  set tap [add_clock_buffer clock_tap_$lane $tap_buffer $lane_x $tap_row [channel_net $lane_x]]
   [[$block findInst $lane] findITerm clk_core] connect $tap
 }
 
@@ -60,12 +58,12 @@ foreach trunk $trunk_nets { assign_ndr -ndr clock_trunk -net [$trunk getName] }
 run_hook clock_trunk
 
 # Tap the top's own registers from the trunk between the middle lanes
-set middle [dict get $lane_nets [lindex $lanes [expr {[llength $lanes] / 2 - 1}]]]
-set register_net [add_clock_buffer clock_tap_registers $tap_buffer {*}$register_tap $middle]
+set register_net [add_clock_buffer clock_tap_registers $tap_buffer {*}$register_tap [channel_net [lindex $register_tap 0]]]
 foreach iterm $core_loads { $iterm connect $register_net }
 detailed_placement
 global_connect
-puts "trunk: $index buffers and $repeaters repeaters, taps for [llength $lanes] lanes and [llength $core_loads] top registers"
+puts [format "trunk: %d buffers, %d along the channel %.1f um apart, taps for %d lanes and %d top registers" \
+  [llength $trunk_nets] [expr {$spans + 1}] $pitch [llength $lanes] [llength $core_loads]]
 
 # Estimate clock wires on M5, where the trees' trunks run
 set_wire_rc -clock -layer M5

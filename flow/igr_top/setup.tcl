@@ -54,7 +54,7 @@ set trunk_layers M6-M7
 set tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set trunk_row 172.0
-set repeater_span 120.0
+set trunk_span 110.0
 set tap_row 168.5
 set register_tap {345.0 175.0}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
