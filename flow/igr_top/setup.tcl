@@ -72,9 +72,10 @@ set hold_margin 15
 set routed_hold_margin 10
 
 # Routed hold repair into the lanes asks for more, through the hold uncertainty at their clock pins
-# The flow's extraction finds the clock trunk to the lanes about 30 ps faster than sign-off's does at FF,
-# and flat timing reads the lanes' input registers 4 ps tighter than their Liberty views (run r07).
-# The value stands in for the constraints' 8 ps during that repair alone, and is taken off after it.
+# At FF, sign-off's extraction brings the lanes' clock pins about 11 ps later against the top's
+# registers than the flow's extraction does, and flat timing reads the lanes' input registers 4 ps
+# tighter than their Liberty views (run r14). The value stands in for the constraints' 8 ps during
+# that repair alone, and is taken off after it.
 set lane_hold_uncertainty 23
 
 # Routing, with room kept on the lower layers for the cells' pins
