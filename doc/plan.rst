@@ -607,9 +607,11 @@ Clock tree
 
 ``clk_core`` enters at the south-west corner, where the PHY's clock divider sits. The top's tree
 runs north along the west margin into the north strip and then east along the strip's south rows,
-with one tap per partition at the clock pin in the centre of its north edge. The east partition is
-the block's full width from the pin (about 750 um of trunk), and the west taps are delayed to match
-it. ``clk_host`` serves only the host logic in the north centre.
+with one tap per partition at the clock pin in the centre of its north edge. Along the strip, six
+trunk buffers stand 103.7 um apart from above the west partition's pin to above the east one's,
+and each tap hangs on the trunk net that passes above its pin. The east partition is the block's
+full width from the pin (about 750 um of trunk), and the west taps are delayed to match it.
+``clk_host`` serves only the host logic in the north centre.
 
 .. list-table:: Clock budgets
    :header-rows: 1
@@ -627,18 +629,111 @@ it. ``clk_host`` serves only the host logic in the north centre.
      - 60 ps
    * - skew across the block
      - 120 ps
+   * - slew at every pin of both levels' trees, SS and FF, both modes
+     - 90 ps
 
-The first plan gave the trunk 270 ps. About 770 um of routed trunk came to 359 to 366 ps at SS in
-run r05, since the west taps are delayed to the east one, so the partition keeps 380 ps but needs
-only its measured 208 to 239 ps. The corner pin then reaches every flop within 605 ps at SS.
+Clock slew
+----------
+
+Every pin of the clock trees must see at most 90 ps of slew at SS and at FF, in both modes. That
+covers the clock ports, the buffers and any gate or mux, and the register and SRAM clock pins, in
+the lanes and at the top. Each level's constraints set the limit with ``set_max_transition
+-clock_path``, so that sign-off's electrical check and the level's tree builder both see it.
+
+The limit comes from the period and the SS library:
+
+* Sign-off holds register clock pins to 60 ps at the typical corner. Into the same load, the SS
+  library's clock buffers give about 1.45 times the typical slew (BUFx12f into 46 fF after a
+  20 ps edge: 53.7 ps at SS, 36.9 ps at TT), so the same edge is 87 ps at SS. Rounded up, 90 ps is
+  13% of the 689.6 ps period. With the library's 10 to 90% thresholds, the whole edge then takes
+  113 ps, a third of the half period.
+* The SS library characterizes its clock buffers and flops from 5 to 320 ps of input slew and
+  allows 320 ps, so Liberty alone never binds a clock. A slower edge still costs time. The scan
+  flop's clock-to-output (SDFHx1 at a light load) is 125, 135 and 150 ps after a clock edge of
+  40, 80 and 160 ps, and its minimum pulse width follows the slew from 80 ps on.
+* The trees of run r09 already reach the values below. Only the trunk's spans between the lanes
+  miss the limit.
+
+.. list-table:: Clock slew of run r09 at SS, on sign-off's parasitics
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - tree
+     - worst pin
+     - slew
+   * - lane partition
+     - output of an SRAM clock buffer (``macro_clock_buffer_5/Y``)
+     - 63.2 ps
+   * - top register tree
+     - input of an SRAM clock buffer (``macro_clock_buffer_6/A``)
+     - 88.4 ps
+   * - top trunk, the climb along the west margin
+     - ``clock_trunk_1/A``
+     - 69.7 ps
+   * - top trunk, the 173 um spans between lanes
+     - ``clock_trunk_4/A``
+     - 151.5 ps
+
+The trunk's buffers along the strip therefore stand at most 110 um apart (``trunk_span`` in
+flow/igr_top/setup.tcl), which gives six buffers 103.7 um apart from above lane 0 to above lane 3.
+A buffer above each lane with a repeater halfway between them met the limit as well, but took one
+stage more and 651 ps of insertion in the flow (run r14). The climb cannot be split, because the
+west margin holds no rows, and at 70 ps it needs no split.
+
+The lane's constraints take the same limit. Its tree lies inside the partition and is part of the
+block's tree, and the lane is hardened and signed off on its own constraints, so only there do its
+own sign-off and its tree builder see the limit. Its tree of run r07 meets it, with 63.2 ps at SS and 44.4 ps at FF at most (run r14).
+
+``make clock-tree`` reads the slew at every pin of both levels' trees in a flat session for each
+corner and mode on sign-off's parasitics, and fails where a pin is over its level's limit. A lane
+pin is held to the tighter of the lane's and the top's. ``make clock-tree-bad`` judges the same
+sessions against the lower limits in tests/cases/clock_tree_bad, and passes only where each level
+misses in every session.
+
+Insertion
+---------
+
+The first plan gave the trunk 270 ps. The routed trunk of eight buffers reaches the lanes' pins at
+373 to 408 ps at SS on sign-off's parasitics (run r14), since the west taps are delayed to the
+east one, so the partition keeps 380 ps but needs only its measured 188 to 213 ps.
+
+.. list-table:: Clock tree of run r14 on sign-off's parasitics
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - insertion in a partition, from its pin
+     - 188 to 213 ps
+     - 109 to 130 ps
+     - 380 ps
+   * - skew in a partition
+     - 25.0 ps
+     - 20.5 ps
+     - 60 ps
+   * - insertion from the corner pin to any flop
+     - 561 to 621 ps
+     - 335 to 418 ps
+     - 650 ps
+   * - skew across the block
+     - 59.7 ps
+     - 82.6 ps
+     - 120 ps
+   * - worst slew, both modes
+     - 77.7 ps
+     - 67.6 ps
+     - 90 ps
 
 The flow's own extraction finds the trunk's wide M6 and M7 wires faster than sign-off's extraction
-does: at FF the clock reached lane 3's pin at 279 ps in the flow and at 313 ps on sign-off's
-parasitics (run r07), and the register tree about 15 ps later as well. The lanes' clock therefore
-comes later against the top's registers than the flow sees, and hold into the lanes is tighter. Flat
-timing reads the lanes' input registers another 4 ps tighter than their Liberty views. The top's
-routed hold repair therefore holds the lanes' clock pins to 23 ps of hold uncertainty, against the
-constraints' 8 ps, and takes it off again afterwards (run r09).
+does: at FF the clock reaches lane 3's pin at 267 ps on the flow's parasitics and at 289 ps on
+sign-off's (run r14, 34 ps apart on the trunk of run r07), and the top's registers about 11 ps
+later as well. The lanes' clock therefore comes about 11 ps later against the top's registers than
+the flow sees, and hold into the lanes is tighter. Flat timing reads the lanes' input registers
+another 4 ps tighter than their Liberty views. The top's routed hold repair therefore holds the
+lanes' clock pins to 23 ps of hold uncertainty, against the constraints' 8 ps, and takes it off
+again afterwards.
 
 Port budgets count from the mean clock arrival at the block's registers, which is where the block's
 tree is balanced with the PHY's tree and with the other instance. The insertion and skew figures

@@ -177,6 +177,16 @@ Runs
      - 0
      - as r09
      - 7,801 um2
+   * - r14
+     - top, r07 lane
+     - routed, sign-off's parasitics and its timing at SS and FF only
+     - -1.8 ps (sign-off), +0.2 ps (flow)
+     - 0 (flow)
+     - -6.6 ps (sign-off), +3.0 ps (flow)
+     - 435 global markers, cleared
+     - 0
+     - 39,212 synthesized, 54,908 placed
+     - not recorded
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
