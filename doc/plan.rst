@@ -682,7 +682,8 @@ west margin holds no rows, and at 70 ps it needs no split.
 
 The lane's constraints take the same limit. Its tree lies inside the partition and is part of the
 block's tree, and the lane is hardened and signed off on its own constraints, so only there do its
-own sign-off and its tree builder see the limit. Its tree of run r07 meets it, with 63.2 ps at SS and 44.4 ps at FF at most (run r14).
+own sign-off and its tree builder see the limit. Its tree of run r07 meets it, with 63.2 ps at SS
+and 44.4 ps at FF at most (run r14).
 
 ``make clock-tree`` reads the slew at every pin of both levels' trees in a flat session for each
 corner and mode on sign-off's parasitics, and fails where a pin is over its level's limit. A lane
