@@ -2,7 +2,7 @@
 Entresol-IGR design review
 ===========================
 
-The plan was reviewed twice against the hand-off sheet by reviewers who had no part in it. They
+The plan was reviewed three times against the hand-off sheet by reviewers who had no part in it. They
 worked concrete cases through it and reported only faults that they could show. The table keeps
 each failing case, its severity, the fix taken into the plan or the reason for none, and the test
 or run that covers it. Tests are runs of the top testbench ``igr_top_tb`` with the named
@@ -194,3 +194,85 @@ last passed, or says that it has not run yet.
      - ``+test=xtag``, a full set replaced by the longest idle way, and the first frame of a
        new exchange restarting the way that holds its key
      - passes, r05
+
+.. list-table:: Third review, scan order, clock trunk, channel rows and changes after freeze
+   :header-rows: 1
+   :widths: 5 33 8 28 19 7
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - T1
+     - The sheet puts 380 ps at the partition clock port and 650 ps from the corner pin to any
+       flop, so the two levels share 650 ps as 380 and 270. The trunk reaches the lanes' clock
+       pins at 373 to 408 ps at SS on sign-off's parasitics (run r14), and at 382.1 to 392.5 ps
+       in main's routed top on the flow's extraction, so every port is over 380 ps. Read as the
+       lane's own share instead, 380 ps in the lane and 408 ps in the trunk add up to 788 ps.
+       Main's routed top, on the lane rebuilt with the slew limit (227.0 to 256.4 ps inside),
+       already reads 648.9 ps from the corner pin at SS, 1.1 ps under the limit.
+     - high
+     - open. Hold every partition clock port to 380 ps at SS and give the lane the other
+       270 ps, which its 227 to 256 ps meet. The east path must lose about 30 ps, for example by
+       running the trunk east in the rows below the lanes to a clock pin on each lane's south
+       edge, which saves the 170 um climb. ``make clock-tree`` judges the port arrival against
+       380 ps and the lane's own insertion against 270 ps.
+     - ``make clock-tree`` on sign-off's parasitics of the rebuilt top
+     - not run yet
+   * - T2
+     - The lane's floorplan takes its side from the current synthesis at every build, so the
+       outline moved after freeze. Main's build of the changed RTL has 12,391 um2 of scan cells
+       against 12,438 um2 at freeze and gives a lane of 159.84 um in place of 160.92 um, and a
+       top of 685.80 x 268.92 um in place of 690.12 x 270.00 um. Every pin, the trunk pitch
+       (103.1 um against 103.7 um) and the lane's views for integration move with it.
+     - high
+     - open. The setup files fix the lane at 160.92 um and the top at 690.12 x 270.00 um. The
+       cell area only checks that placement starts at 62% or less, and the floorplan check fails
+       any other outline.
+     - ``make check-floorplan`` on the rebuilt lane and top
+     - not run yet
+   * - T3
+     - The merge of the trunk dropped the five rows that run r14 added to signoff/pending. The
+       r14 trunk misses hold by 6.6 ps at FF from ``trig_in`` into
+       ``u_record.u_merge.trig_pin_q`` on sign-off's parasitics and by 8.1 ps in flat timing,
+       because that register's clock comes about 25 ps after the mean arrival from which the
+       input's hold counts. Main's routed top reads only +2.5 ps on the same path in the flow,
+       where the r14 layout read +7.0 ps. More hold margin moved the miss into setup (-9.7 ps at
+       SS), so buffers alone cannot close the window.
+     - medium
+     - open. The rows go back with main's figures, and ``trig_pin_q`` is clocked from a leaf
+       within a few ps of the mean arrival.
+     - the top's sign-off slack item and flat timing, at FF in both modes
+     - not run yet
+   * - T4
+     - The clock slew limit is rounded up from 87 ps to 90 ps, so it no longer implies
+       sign-off's 60 ps at the typical corner. A register clock pin at 90 ps at SS reads about
+       62 ps at TT by the library's ratio (1.45 for BUFx12f) and 64 ps by the ratio at the r14
+       top's worst register clock pin (65.9 ps at SS, 46.6 ps at TT). ``make clock-tree`` then
+       passes a pin that sign-off's clock check fails.
+     - low
+     - open. The limit is rounded down to 85 ps (60 ps x 1.41 = 84.8 ps), or ``make
+       clock-tree`` judges the typical corner as well.
+     - ``make clock-tree`` and sign-off's clocks item at TT
+     - not run yet
+   * - T5
+     - The power estimate (45 mW for each lane, 40 mW at the top, 220 mW and 1.3 W/mm2 over
+       0.169 mm2) disagrees with sign-off's 78.9 mW for each lane and 413 mW for the block (runs
+       r07 and r09). The 0.169 mm2 is the earlier outline of about 650 x 260 um. The block
+       draws 413 mW over 0.186 mm2, 2.2 W/mm2, about 1.9 times the stated figure.
+     - low
+     - open. The table takes sign-off's powers and the outline of 690.12 x 270.00 um. The drop
+       shares stay, since both levels passed on the measured power.
+     - the top's power and ir items with the lanes' own power
+     - passed, r09
+   * - T6
+     - The chain table does not match main's build. The rebuilt lane holds 15,922 flops with
+       1,991 on chains 3 and 7, so the core chains are 9,142, 9,141, 9,142, 9,145, 9,142,
+       9,141, 9,142 and 9,145 flops long. The plan gives 9,146 for chain 2 and 9,141 for chain
+       3, and the integration notes name chains 2, 5 and 7 as 1,991 long in each lane.
+     - low
+     - open. Both tables are taken again from the rebuilt layouts' chain reports.
+     - ``make scan-shift-top`` on the rebuilt top
+     - not run yet
