@@ -19,12 +19,13 @@ KIT_LEFS = [
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Targets of the specification: pin edges (pattern, edge, from, to as shares of the edge),
-# routing layers, starting utilization and scan chains
+# routing layers, starting utilization, the frozen outline and scan chains
 TARGETS = {
     "igr_lane": {
         "signal_top": "M6",
         "supply_top": "M6",
         "utilization": 62.0,
+        "die": (160.92, 160.92),
         "chains": 8,
         "setting_chains": "scan_chains",
         "halo": "macro_halo",
@@ -41,6 +42,7 @@ TARGETS = {
         "signal_top": "M7",
         "supply_top": "M9",
         "utilization": None,
+        "die": (690.12, 270.00),
         "chains": 9,
         "setting_chains": None,
         "halo": "lane_halo",
@@ -284,9 +286,6 @@ def check_utilization(target, settings, layout, sizes, blocks, failures):
     print(f"  {cells:.0f} um2 of cells in {rows:.0f} um2 of rows: {share:.1f}%")
     if target["utilization"] is None:
         return
-    setting = 100.0 * float(settings.get("core_utilization", "0"))
-    if abs(setting - target["utilization"]) > 0.01:
-        failures.add("utilization", f"the floorplan aims at {setting:.1f}%, not {target['utilization']}%")
     if not target["utilization"] - 5 <= share <= target["utilization"] + 10:
         failures.add("utilization", f"{share:.1f}% is far from the starting {target['utilization']}%")
 
@@ -423,6 +422,14 @@ def feeds(first, second, net_of, loads, masters):
     return False
 
 
+def check_die(target, layout, failures):
+    print("checking the outline fixed at RTL freeze")
+    x0, y0, x1, y1 = layout.die
+    width, height = target["die"]
+    if abs((x1 - x0) - width) > 0.001 or abs((y1 - y0) - height) > 0.001:
+        failures.add("die", f"the die is {x1 - x0:.2f} x {y1 - y0:.2f} um, not {width:.2f} x {height:.2f} um")
+
+
 def check_outline(target, layout, sizes, failures):
     outline = target.get("outline")
     if not outline:
@@ -481,6 +488,7 @@ def main():
     check_macros(layout, sizes, blocks, float(settings.get(target["halo"], "0")), failures)
     check_pins(target, layout, failures)
     check_utilization(target, settings, layout, sizes, blocks, failures)
+    check_die(target, layout, failures)
     check_outline(target, layout, sizes, failures)
     check_chains(target, settings, layout, failures)
 

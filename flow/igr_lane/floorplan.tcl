@@ -9,9 +9,7 @@ link_design $block
 read_sdc $sdc_func
 run_hook floorplan
 
-# Size the core from the cells as they will be after the scan swap
-# The core is square, and its side is a whole number of 1.08 um steps, so that it holds
-# whole rows and sites.
+# Report how full the frozen core starts, with the cells as they will be after the scan swap
 set macro_area 0.0
 foreach master $macro_masters {
   set cell [[ord::get_db] findMaster $master]
@@ -20,11 +18,9 @@ foreach master $macro_masters {
   set macro_area [expr {$macro_area + [llength [instances_of $master]] * $width * $height}]
 }
 set cell_area [scan_cell_area]
-set step 1.08
-set core_side [expr {$step * ceil(sqrt($cell_area / $core_utilization + $macro_area) / $step)}]
 set die_side [expr {$core_side + 2 * $core_margin}]
-puts [format "cells %.0f um2, macros with halos %.0f um2, core %.2f um, die %.2f um" \
-  $cell_area $macro_area $core_side $die_side]
+puts [format "cells %.0f um2, macros with halos %.0f um2, core %.2f um (%.1f%% of the free area), die %.2f um" \
+  $cell_area $macro_area $core_side [expr {100.0 * $cell_area / ($core_side * $core_side - $macro_area)}] $die_side]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]

@@ -9,7 +9,9 @@ set block_views {}
 source flow/lib.tcl
 
 # Floorplan
-set core_utilization 0.62
+# The core was sized at RTL freeze from 62% utilization and is held there, so that the
+# partition's outline does not move with later netlists.
+set core_side 158.76
 set core_margin 1.08
 set macro_halo 2.16
 set fec_buffer_inset 25.0
