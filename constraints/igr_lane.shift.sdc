@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Clock tree edges, the same limit as at the top
-set_max_transition -clock_path 90 [all_clocks]
+set_max_transition -clock_path 85 [all_clocks]
 
 # Hold the scan enable on for shifting
 # Shift mode times only the chains. The top's test mode holds the lane's reset released.

@@ -13,7 +13,7 @@ set_clock_uncertainty -setup 25 [get_clocks clk_host]
 set_clock_uncertainty -hold 8 [get_clocks clk_host]
 
 # Clock tree edges, at every pin of both trees
-set_max_transition -clock_path 90 [all_clocks]
+set_max_transition -clock_path 85 [all_clocks]
 
 # Hold scan and test inputs at their functional values
 # Scan shift and the reset bypass are timed in the shift mode only.

@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 21 [get_clocks clk_host]
 set_clock_uncertainty -hold 8 [get_clocks clk_host]
 
 # Clock tree edges, at every pin of both trees
-set_max_transition -clock_path 90 [all_clocks]
+set_max_transition -clock_path 85 [all_clocks]
 
 # Hold the scan enable and test mode on for shifting
 # Shift mode times only the chains, with the resets held released.

@@ -841,12 +841,12 @@ full width from the pin (about 750 um of trunk), and the west taps are delayed t
    * - skew across the block
      - 120 ps
    * - slew at every pin of both levels' trees, SS and FF, both modes
-     - 90 ps
+     - 85 ps
 
 Clock slew
 ----------
 
-Every pin of the clock trees must see at most 90 ps of slew at SS and at FF, in both modes. That
+Every pin of the clock trees must see at most 85 ps of slew at SS and at FF, in both modes. That
 covers the clock ports, the buffers and any gate or mux, and the register and SRAM clock pins, in
 the lanes and at the top. Each level's constraints set the limit with ``set_max_transition
 -clock_path``, so that sign-off's electrical check and the level's tree builder both see it.
@@ -855,9 +855,10 @@ The limit comes from the period and the SS library:
 
 * Sign-off holds register clock pins to 60 ps at the typical corner. Into the same load, the SS
   library's clock buffers give about 1.45 times the typical slew (BUFx12f into 46 fF after a
-  20 ps edge: 53.7 ps at SS, 36.9 ps at TT), so the same edge is 87 ps at SS. Rounded up, 90 ps is
-  13% of the 689.6 ps period. With the library's 10 to 90% thresholds, the whole edge then takes
-  113 ps, a third of the half period.
+  20 ps edge: 53.7 ps at SS, 36.9 ps at TT), so the same edge is 87 ps at SS. The limit is rounded down to 85 ps, 12% of
+  the 689.6 ps period, because a pin at 90 ps at SS would read about 62 ps at the typical corner
+  and fail sign-off's own limit there. With the library's 10 to 90% thresholds, the whole edge then
+  takes 106 ps, under a third of the half period.
 * The SS library characterizes its clock buffers and flops from 5 to 320 ps of input slew and
   allows 320 ps, so Liberty alone never binds a clock. A slower edge still costs time. The scan
   flop's clock-to-output (SDFHx1 at a light load) is 125, 135 and 150 ps after a clock edge of
@@ -936,7 +937,7 @@ east one, so the partition keeps 380 ps but needs only its measured 188 to 213 p
    * - worst slew, both modes
      - 77.7 ps
      - 67.6 ps
-     - 90 ps
+     - 85 ps
 
 The flow's own extraction finds the trunk's wide M6 and M7 wires faster than sign-off's extraction
 does: at FF the clock reaches lane 3's pin at 267 ps on the flow's parasitics and at 289 ps on
