@@ -95,6 +95,22 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
+# Clock the trigger input register from the net above its leaf
+# trig_in may change right at the clock edge, so a register on a late leaf needs hold buffers at FF
+# that take about three times their delay out of the setup window at SS.
+set trigger_flops 0
+foreach inst [$block getInsts] {
+  if {![string match {u_record.u_merge.trig_pin_q*} [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  puts "trigger register [$inst getName]: clocked from [$parent getName] above [$leaf getName]"
+  incr trigger_flops
+}
+if {$trigger_flops != 1} { error "found $trigger_flops trigger input registers, not one" }
+
 # Repair slew and load, setup, then hold at both corners, then the setup that hold buffers took
 estimate_parasitics -placement
 repair_limits
