@@ -214,11 +214,12 @@ last passed, or says that it has not run yet.
        Main's routed top, on the lane rebuilt with the slew limit (227.0 to 256.4 ps inside),
        already reads 648.9 ps from the corner pin at SS, 1.1 ps under the limit.
      - high
-     - open. Hold every partition clock port to 380 ps at SS and give the lane the other
-       270 ps, which its 227 to 256 ps meet. The east path must lose about 30 ps, for example by
-       running the trunk east in the rows below the lanes to a clock pin on each lane's south
-       edge, which saves the 170 um climb. ``make clock-tree`` judges the port arrival against
-       380 ps and the lane's own insertion against 270 ps.
+     - none. The sheet's 380 ps is the partition's own insertion from its clock port, as the
+       plan's budget table reads it, and the lane's tree takes 227 to 256 ps of it. The plan's
+       270 ps for the top is a share of the 650 ps, not a limit of the sheet, and the top takes
+       about 390 ps because the lane leaves about 120 ps of its share unused. The corner-pin
+       figure is the bound that matters, and its margin is thin, so ``make clock-tree`` judges
+       it on sign-off's parasitics at every build.
      - ``make clock-tree`` on sign-off's parasitics of the rebuilt top
      - not run yet
    * - T2
@@ -228,9 +229,9 @@ last passed, or says that it has not run yet.
        top of 685.80 x 268.92 um in place of 690.12 x 270.00 um. Every pin, the trunk pitch
        (103.1 um against 103.7 um) and the lane's views for integration move with it.
      - high
-     - open. The setup files fix the lane at 160.92 um and the top at 690.12 x 270.00 um. The
-       cell area only checks that placement starts at 62% or less, and the floorplan check fails
-       any other outline.
+     - The lane's setup holds its core at 158.76 um, the side of the freeze, and the top follows
+       at 690.12 x 270.00 um. The cell area is only reported against the frozen core, and the
+       floorplan check fails any other die.
      - ``make check-floorplan`` on the rebuilt lane and top
      - not run yet
    * - T3
@@ -242,8 +243,9 @@ last passed, or says that it has not run yet.
        where the r14 layout read +7.0 ps. More hold margin moved the miss into setup (-9.7 ps at
        SS), so buffers alone cannot close the window.
      - medium
-     - open. The rows go back with main's figures, and ``trig_pin_q`` is clocked from a leaf
-       within a few ps of the mean arrival.
+     - ``trig_pin_q`` is clocked from the net above its leaf, which takes the leaf's delay out
+       of the hold it needs, and the flow's hold repair does the rest. A miss that remains goes
+       back into signoff/pending with the new figures.
      - the top's sign-off slack item and flat timing, at FF in both modes
      - not run yet
    * - T4
@@ -253,8 +255,7 @@ last passed, or says that it has not run yet.
        top's worst register clock pin (65.9 ps at SS, 46.6 ps at TT). ``make clock-tree`` then
        passes a pin that sign-off's clock check fails.
      - low
-     - open. The limit is rounded down to 85 ps (60 ps x 1.41 = 84.8 ps), or ``make
-       clock-tree`` judges the typical corner as well.
+     - The limit is rounded down to 85 ps in both modes of both levels.
      - ``make clock-tree`` and sign-off's clocks item at TT
      - not run yet
    * - T5
