@@ -222,21 +222,25 @@ i (i = 0 to 7) starts at ``scan_in[i]``, runs through chain i of ``u_lane0``, ``
      - each lane's part
      - top's own part
      - total and inversion
-   * - 0, 1, 3, 4, 6
+   * - 0, 2, 4, 6
+     - 1,990 flops (chain 2 of the ECO revision 1,994)
+     - 1,182 flops
+     - 9,142 flops (ECO chain 2 9,158), not inverting (ECO chain 2 too)
+   * - 1, 5
      - 1,990 flops
-     - see the design plan, section Scan
-     - see the design plan, section Scan
-   * - 2, 5, 7
-     - 1,991 flops (chain 2 of the ECO revision 1,995)
-     - see the design plan, section Scan
-     - see the design plan, section Scan
+     - 1,181 flops
+     - 9,141 flops, inverting
+   * - 3, 7
+     - 1,991 flops
+     - 1,181 flops
+     - 9,145 flops, inverting
    * - 8
      -
      - 1,237 flops
-     - see the design plan, section Scan
+     - 1,237 flops, inverting
 
 The top holds 10,689 scan flops, 9,452 of them on ``clk_core``, and every flop but the 10 of the
-reset synchronizers is on a chain (scan shift of the run r09 layout).
+reset synchronizers is on a chain (scan shift of the run r16 layout).
 
 Hand-off views
 ==============

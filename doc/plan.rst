@@ -756,9 +756,9 @@ Scan
 ====
 
 Scan is full, on SDFH flops, which only have QN, so the chains invert. The lane has eight chains
-of 1,990 or 1,991 flops (15,923 scan flops). At the top, core chain i (i = 0 to 7) follows the
-RTL's wiring into the partitions. Port ``scan_in[i]`` drives ``u_lane0``'s ``scan_in[i]`` pin, and
-the chain runs through chain i of ``u_lane0`` to ``u_lane3``, west to east. From ``u_lane3``'s
+of 1,990 or 1,991 flops (15,922 scan flops, chains 3 and 7 the longer). At the top, core chain i
+(i = 0 to 7) follows the RTL's wiring into the partitions. Port ``scan_in[i]`` drives
+``u_lane0``'s ``scan_in[i]`` pin, and the chain runs through chain i of ``u_lane0`` to ``u_lane3``, west to east. From ``u_lane3``'s
 ``scan_out[i]`` pin it takes an eighth of the top's own core flops, a flat band of the north strip
 walked from east to west, and ends at port ``scan_out[i]`` at the west end of the north edge. The
 bands hold equal counts of flops, so the core chains differ by a few flops at most. Chain 8 holds
@@ -768,7 +768,7 @@ ports, every partition pin keeps the net that the RTL gives it. The floorplan ch
 chain that passes top flops before ``u_lane0``, and chains whose own flop counts differ by more
 than two. A shift simulation through every chain checks them.
 
-.. list-table:: Top scan chains (run r13)
+.. list-table:: Top scan chains (run r16)
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -785,21 +785,21 @@ than two. A shift simulation through every chain checks them.
      - 1,181
      - 9,141
    * - 2
-     - 7,964
-     - 1,182
-     - 9,146
-   * - 3
      - 7,960
+     - 1,182
+     - 9,142
+   * - 3
+     - 7,964
      - 1,181
-     - 9,141
+     - 9,145
    * - 4
      - 7,960
      - 1,182
      - 9,142
    * - 5
-     - 7,964
+     - 7,960
      - 1,181
-     - 9,145
+     - 9,141
    * - 6
      - 7,960
      - 1,182
