@@ -55,7 +55,6 @@ Runs
      - not routed
      - 55,096 placed
      - not recorded
-
    * - r03
      - lane
      - placement
@@ -76,7 +75,6 @@ Runs
      - not routed
      - 39,432 synthesized, 51,762 placed
      - 7,453 um2
-
    * - r04
      - lane
      - GDS, sign-off
@@ -177,6 +175,26 @@ Runs
      - 0
      - as r09
      - 7,801 um2
+   * - r11
+     - top
+     - GDS, placement check clean (sign-off groups placement, slack and electrical only)
+     - +2.7 ps (sign-off)
+     - 0
+     - +4.0 ps (sign-off)
+     - 178 global markers, cleared
+     - 0
+     - 39,212 synthesized, 58,942 placed
+     - 7,606 um2
+   * - r12
+     - lane (rebuilt, FEC units kept), lane ECO
+     - lane final stage; ECO GDS not merged, slack and equiv PASS
+     - +6.9 ps (lane, flow), +6.2 ps (ECO, sign-off)
+     - 0
+     - +12.6 ps (lane, flow), +12.3 ps (ECO, sign-off)
+     - 13 global markers, cleared (lane)
+     - 0
+     - 74,658 synthesized, 89,197 placed; ECO 59 added, 12 moved
+     - not recorded
    * - r13
      - top
      - GDS, sign-off equiv and rtl pass (those two items alone)
@@ -186,6 +204,16 @@ Runs
      - 437 global markers, cleared
      - 0
      - 39,212 synthesized, 55,321 placed
+     - not recorded
+   * - r14
+     - top, r07 lane
+     - routed, sign-off's parasitics and its timing at SS and FF only
+     - -1.8 ps (sign-off), +0.2 ps (flow)
+     - 0 (flow)
+     - -6.6 ps (sign-off), +3.0 ps (flow)
+     - 435 global markers, cleared
+     - 0
+     - 39,212 synthesized, 54,908 placed
      - not recorded
    * - r15
      - lane, top
@@ -197,36 +225,16 @@ Runs
      - not routed
      - 75,384 / 38,955
      - 14,588.0 / 12,572.4 um2 synthesized
-   * - r12
-     - lane (rebuilt, FEC units kept), lane ECO
-     - lane final stage; ECO GDS not merged, slack and equiv PASS
-     - +6.9 ps (lane, flow), +6.2 ps (ECO, sign-off)
+   * - r16
+     - lane
+     - GDS, SIGNOFF PASS in one whole run
+     - +5.5 ps (sign-off)
      - 0
-     - +12.6 ps (lane, flow), +12.3 ps (ECO, sign-off)
-     - 13 global markers, cleared (lane)
+     - +11.9 ps (sign-off)
+     - 3 global markers, cleared
      - 0
-     - 74,658 synthesized, 89,197 placed; ECO 59 added, 12 moved
-     - not recorded
-   * - r11
-     - top
-     - GDS, placement check clean (sign-off groups placement, slack and electrical only)
-     - +2.7 ps (sign-off)
-     - 0
-     - +4.0 ps (sign-off)
-     - 178 global markers, cleared
-     - 0
-     - 39,212 synthesized, 58,942 placed
-     - 7,606 um2
-   * - r14
-     - top, r07 lane
-     - routed, sign-off's parasitics and its timing at SS and FF only
-     - -1.8 ps (sign-off), +0.2 ps (flow)
-     - 0 (flow)
-     - -6.6 ps (sign-off), +3.0 ps (flow)
-     - 435 global markers, cleared
-     - 0
-     - 39,212 synthesized, 54,908 placed
-     - not recorded
+     - 74,489 synthesized, 84,396 placed
+     - 13,335 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
