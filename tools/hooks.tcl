@@ -43,3 +43,31 @@ proc hook_abstract {} {
   global abstract_lef
   write_abstract_lef -edge_detail 1.0 $abstract_lef
 }
+
+# Read the kit's extraction rules
+proc hook_extraction_rules {} {
+  global platform
+  set_extraction_rules_file $platform/rcx_patterns.rules
+}
+
+# Extract the routed wires for timing
+proc hook_extract {} {
+  extract_parasitics -for_timing
+}
+
+# Build the clock tree within the block's skew limit
+proc hook_tree_synthesis {args} {
+  global clock_max_skew
+  clock_tree_synthesis {*}$args -max_skew $clock_max_skew
+}
+
+# Open the incremental session before the ECO edits
+proc hook_eco_open {} {
+  follow_edits
+}
+
+# Place, route and extract the ECO edits, and return the router's figures
+proc hook_eco_route {} {
+  global build
+  return [follow_edits -detailed -route_args [list -output_drc $build/route.drc.rpt]]
+}
