@@ -12,6 +12,15 @@ proc run_hook {name} {
   return ""
 }
 
+# Run a step that only the tool's own commands can do
+# Unlike an optional hook, a missing one stops the run, so that no step falls back silently.
+proc tool_step {name args} {
+  if {![llength [info commands ::hook_$name]]} {
+    error "no hook_$name for the step $name: set LAYOUT_HOOKS to the layout tool's hook file"
+  }
+  return [::hook_$name {*}$args]
+}
+
 # Repair slew, load and fanout with the functional mode's case analysis lifted
 # A constant net has no slew, so the scan enable and test mode trees would else keep all their
 # loads on one driver, and repairs would size their cells down with no limit. Only the top has

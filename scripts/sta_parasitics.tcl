@@ -13,7 +13,7 @@ write_verilog $out/layout/final.v
 
 # Extract a routed stage
 if {$stage in {route final}} {
-  set_extraction_rules_file $platform/rcx_patterns.rules
+  tool_step extraction_rules
   extract_parasitics
   write_spef $out/parasitics/layout.spef
 }

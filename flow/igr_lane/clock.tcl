@@ -12,7 +12,7 @@ set unhooked [unhook_macro_clocks]
 set_wire_rc -clock -layer M5
 
 # Build the register tree from the north-centre pin, its skew bounded below the partition's 60 ps
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+tool_step tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
 # Hang the SRAMs on the register tree, each beside its nearest leaf

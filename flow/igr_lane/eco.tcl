@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 open_stage final $sdc_func $repair_corners
 set build $::env(ECO_DIR)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
+tool_step extraction_rules
 set_dont_use [concat $dont_use_cells $repair_dont_use]
 run_hook eco
 set block [ord::get_db_block]
@@ -49,8 +49,8 @@ foreach cell [concat [get_fanin -to [all_outputs] -only_cells] [get_fanout -from
 puts "ports: [llength $port_cells] cells of port paths held, [dict size $output_registers] registers launch to an output, [dict size $port_registers] meet a port"
 
 # Open the incremental session before any edit
-extract_parasitics -for_timing
-follow_edits
+tool_step extract
+tool_step eco_open
 
 # Add one gate, its output on a new net named after it, its inputs on the nets given
 proc eco_gate {name master inputs} {
@@ -342,7 +342,7 @@ puts [format "clock: deg_threshold\[3:0\] on %s, %.1f um from its driver, %d por
   [$clock_leaf getName] [ord::dbu_to_microns $nearest] [dict size $port_registers]]
 
 # Place, route and time the edits, then repair on extracted wires
-set result [follow_edits -detailed -route_args [list -output_drc $build/route.drc.rpt]]
+set result [tool_step eco_route]
 puts "eco edits: $result"
 
 # Hold every cell and net of the base layout through the repair
@@ -382,7 +382,7 @@ check_placement -verbose
 check_supplies
 
 # Report timing on extracted wires at both corners
-extract_parasitics -for_timing
+tool_step extract
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/final.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/final.hold.txt
 report_checks -path_delay max -through [get_nets eco_*_out] -digits 1 > $build/eco.paths.txt

@@ -4,7 +4,7 @@ source flow/igr_lane/setup.tcl
 set ::clock_tree_built 1
 open_stage clock $sdc_func $repair_corners
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
+tool_step extraction_rules
 set_dont_use [concat $dont_use_cells $repair_dont_use]
 run_hook route
 
@@ -34,7 +34,7 @@ puts [format "global route: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, overflow mar
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
 
 # Repair slew and load on extracted wires, then timing, and route the repairs
-extract_parasitics -for_timing
+tool_step extract
 global_route -start_incremental
 repair_limits
 detailed_placement
@@ -44,7 +44,7 @@ run_hook routed
 global_connect
 
 # Check the wiring and report timing on extracted wires at both corners
-extract_parasitics -for_timing
+tool_step extract
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/route.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route.hold.txt
 report_limits $build/route.electrical.txt

@@ -10,8 +10,8 @@ file mkdir $views
 load_libraries $view_corner
 read_db $build/final.odb
 set_wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+tool_step extraction_rules
+tool_step extract
 
 # Time the ports without the drivers of the lane's own constraints
 # The model would add the clock driver's delay to every arc, and the top drives these pins itself.

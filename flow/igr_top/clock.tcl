@@ -69,8 +69,8 @@ puts [format "trunk: %d buffers, %d along the channel %.1f um apart, taps for %d
 set_wire_rc -clock -layer M5
 
 # Build the register trees of both clocks below their taps, skew bounded below the block's 120 ps
-clock_tree_synthesis -clk_nets [list [$register_net getName] clk_host] \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+tool_step tree_synthesis -clk_nets [list [$register_net getName] clk_host] \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
 # Hang the SRAMs on the register trees, each beside its nearest leaf

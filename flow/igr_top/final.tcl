@@ -13,8 +13,8 @@ check_placement -verbose
 check_supplies
 
 # Report timing on extracted wires at both corners
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+tool_step extraction_rules
+tool_step extract
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/final.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/final.hold.txt
 report_limits $build/final.electrical.txt

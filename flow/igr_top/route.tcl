@@ -4,7 +4,7 @@ source flow/igr_top/setup.tcl
 set ::clock_tree_built 1
 open_stage clock $sdc_func $repair_corners
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
+tool_step extraction_rules
 set_dont_use [concat $dont_use_cells $repair_dont_use]
 run_hook route
 
@@ -51,9 +51,9 @@ detailed_route -output_drc $build/route.drc.rpt -verbose 1
 # The routed trunk comes out slower than both estimates, mostly toward the east lane.
 set_propagated_clock [all_clocks]
 unset_timing_derate
-extract_parasitics -for_timing
+tool_step extract
 global_route -start_incremental
-balance_clock_taps [instances_of igr_lane] [expr {($lane_early + $lane_late) / 2.0}] {extract_parasitics -for_timing}
+balance_clock_taps [instances_of igr_lane] [expr {($lane_early + $lane_late) / 2.0}] {tool_step extract}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
@@ -64,7 +64,7 @@ set_propagated_clock [all_clocks]
 # Paths into the lanes meet hold by more here (lane_hold_uncertainty in setup.tcl).
 set lane_clock_pins [get_pins [lmap lane [instances_of igr_lane] { string cat $lane/clk_core }]]
 set_clock_uncertainty -hold $lane_hold_uncertainty $lane_clock_pins
-extract_parasitics -for_timing
+tool_step extract
 global_route -start_incremental
 repair_limits
 repair_timing -hold -hold_margin $routed_hold_margin
@@ -76,7 +76,7 @@ global_connect
 unset_clock_uncertainty -hold $lane_clock_pins
 
 # Check the wiring and report timing on extracted wires at both corners
-extract_parasitics -for_timing
+tool_step extract
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/route.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route.hold.txt
 report_limits $build/route.electrical.txt
