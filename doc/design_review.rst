@@ -221,7 +221,7 @@ last passed, or says that it has not run yet.
        figure is the bound that matters, and its margin is thin, so ``make clock-tree`` judges
        it on sign-off's parasitics at every build.
      - ``make clock-tree`` on sign-off's parasitics of the rebuilt top
-     - not run yet
+     - passed, r16, 609 ps at SS from the corner pin
    * - T2
      - The lane's floorplan takes its side from the current synthesis at every build, so the
        outline moved after freeze. Main's build of the changed RTL has 12,391 um2 of scan cells
@@ -233,7 +233,7 @@ last passed, or says that it has not run yet.
        at 690.12 x 270.00 um. The cell area is only reported against the frozen core, and the
        floorplan check fails any other die.
      - ``make check-floorplan`` on the rebuilt lane and top
-     - not run yet
+     - passed, r16, the bad cases fail on the die
    * - T3
      - The merge of the trunk dropped the five rows that run r14 added to signoff/pending. The
        r14 trunk misses hold by 6.6 ps at FF from ``trig_in`` into
@@ -247,7 +247,7 @@ last passed, or says that it has not run yet.
        of the hold it needs, and the flow's hold repair does the rest. A miss that remains goes
        back into signoff/pending with the new figures.
      - the top's sign-off slack item and flat timing, at FF in both modes
-     - not run yet
+     - passed, r16: +14.1 ps at sign-off and +11.8 ps flat on this path
    * - T4
      - The clock slew limit is rounded up from 87 ps to 90 ps, so it no longer implies
        sign-off's 60 ps at the typical corner. A register clock pin at 90 ps at SS reads about
@@ -257,7 +257,7 @@ last passed, or says that it has not run yet.
      - low
      - The limit is rounded down to 85 ps in both modes of both levels.
      - ``make clock-tree`` and sign-off's clocks item at TT
-     - not run yet
+     - passed, r16, 69.7 ps at SS
    * - T5
      - The power estimate (45 mW for each lane, 40 mW at the top, 220 mW and 1.3 W/mm2 over
        0.169 mm2) disagrees with sign-off's 78.9 mW for each lane and 413 mW for the block (runs
@@ -274,6 +274,6 @@ last passed, or says that it has not run yet.
        9,141, 9,142 and 9,145 flops long. The plan gives 9,146 for chain 2 and 9,141 for chain
        3, and the integration notes name chains 2, 5 and 7 as 1,991 long in each lane.
      - low
-     - open. Both tables are taken again from the rebuilt layouts' chain reports.
+     - Both tables are taken again from the rebuilt layouts' scan shift reports.
      - ``make scan-shift-top`` on the rebuilt top
-     - not run yet
+     - passed, r16

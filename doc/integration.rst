@@ -56,7 +56,7 @@ you balance the PHY's tree against. Every port budget counts from the mean arriv
 at the block's registers, so the PHY's launching registers and the other instance's registers
 must be clocked at that mean arrival. Budget the full 650 ps, because a later layout may use it.
 
-.. list-table:: Clock arrival measured in run r09 (sign-off parasitics)
+.. list-table:: Clock arrival measured in run r16 (sign-off parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -65,20 +65,20 @@ must be clocked at that mean arrival. Budget the full 650 ps, because a later la
      - FF
      - limit
    * - ``clk_core``, corner pin to any flop
-     - 544 to 615 ps
-     - 325 to 423 ps
+     - 553 to 609 ps
+     - 330 to 405 ps
      - 650 ps
    * - ``clk_core``, skew across the block
-     - 71 ps
-     - 97 ps
+     - 56 ps
+     - 75 ps
      - 120 ps
    * - ``clk_core``, skew inside a partition
-     - 25 ps
-     - 21 ps
+     - 30 ps
+     - 22 ps
      - 60 ps
 
 ``clk_host`` (833.3 ps) enters at the north centre and serves only the host logic there. Its
-tree reached the host flops in 139 to 155 ps at SS in the flow's own timing of run r09. The two
+tree reached the host flops in 100 to 112 ps at SS on sign-off's parasitics in run r16. The two
 clocks are asynchronous to each other. In scan shift both run at 10 ns.
 
 Port budgets
@@ -299,26 +299,25 @@ differ only inside the lanes.
      - reads 15, writes ignored
      - RW, reset 15, which leaves the marking off
    * - lane layout
-     - run r06
-     - base layout with 113 cells added, moved, resized or removed, run r08
+     - run r16
+     - base layout with 58 cells added and 15 moved, run r16
    * - lane sign-off
-     - SIGNOFF PASS, run r07
-     - SIGNOFF OPEN on one tool row, run r08
+     - SIGNOFF PASS, run r16
+     - ECOLANEROW
    * - top sign-off
-     - SIGNOFF OPEN on three tool rows, run r09
-     - SIGNOFF FAIL, setup -21.2 ps at SS on ``rx_*`` into lanes 1 and 2, run r10
+     - SIGNOFF FAIL, setup -3.2 ps at SS on one ``rx_data`` endpoint, run r16
+     - slack alone, the same endpoint, run r16
 
 Software written for either revision runs on both, because the threshold resets to 15. Until the
-ECO top's setup miss is closed, that revision meets its lane inputs only with 253.8 ps outside the
-block in place of 275 ps (run r10).
+top's setup miss is closed, both revisions meet ``rx_data[45]`` only with 271.8 ps outside the
+block in place of 275 ps (run r16).
 
 Pending items
 =============
 
 The table lists the open items of the pending list (signoff/pending) of the commit that this
 guide ships with. Read that list in the commit that you take, since items close and new ones may
-open. A tool item is a check that the sign-off command cannot make on this design, and the check
-named beside it stands in. A miss is a target that the design does not meet yet.
+open. A miss is a target that the design does not meet yet.
 
 .. list-table::
    :header-rows: 1
@@ -328,39 +327,32 @@ named beside it stands in. A miss is a target that the design does not meet yet.
      - kind
      - what is open
      - what stands in
-   * - ``igr_top:placement:legal``
-     - tool
-     - OpenROAD's placement check stops on the top's rows, which are cut around the lanes, and gives
-       no verdict
-     - the layout tool's own placement check, no fault
-   * - ``igr_top:equiv:macros``
-     - tool
-     - the lanes' ``scan_in`` pins are fed from chain ends, which the configuration cannot declare
-     - equivalence proof of the routed top against the RTL with ``scan_en`` at 0
-   * - ``igr_top:rtl``
-     - tool
-     - the same lane ``scan_in`` pins, compared with the RTL
-     - the same proof
-   * - ``igr_lane_eco:equiv:registers``
-     - tool
-     - three Chien search registers stay undecided
-     - equivalence proof of the edited lane against the patched RTL
-   * - ``igr_top_eco:placement:legal``
-     - tool
-     - as for the base top, on the same layout
-     - the layout tool's own placement check
-   * - ``igr_top_eco:equiv:macros``
-     - tool
-     - as for the base top
-     - equivalence proof of the routed top against the RTL
-   * - ``igr_top_eco:rtl``
-     - tool
-     - as for the base top
-     - the same proof
+   * - ``igr_top:slack:setup/func/SS``
+     - miss
+     - setup -3.2 ps at SS on one endpoint, ``rx_data[45]`` into lane 1, through three hold buffers (run r16)
+     - none, the top is not signed off
    * - ``igr_top_eco:slack:setup/func/SS``
      - miss
-     - setup -21.2 ps at SS on 40 paths from ``rx_valid[2]`` and ``rx_data`` into lanes 1 and 2 (run
-       r10), from hold buffers that the lane ECO's repair put on the lanes' input paths
-     - none, the ECO top is not signed off
+     - the same endpoint in the ECO revision's top, which is the same layout
+     - none
+   * - ``flat_timing_SS_func_setup``
+     - miss
+     - flat setup -0.9 ps at SS on the same path
+     - none
+   * - ``igr_top_route_router_markers``, ``igr_top_final_router_markers``
+     - miss
+     - 16 spacing markers on M5 where top nets pass lane wires at the lanes' north edges
+     - sign-off's DRC of the GDS passes on a sample of windows
+   * - ``eco-arcs``
+     - miss
+     - the ECO lane's ``cap_data`` clock-to-output arcs move by up to 2.74 ps at SS against the base lane's views
+     - the ECO top is timed with the ECO lane's own views
+   * - ``eco/igr_lane_final_setup``
+     - miss
+     - the flow's own final figure of the ECO lane is -4.7 ps, where sign-off reads +6.2 ps
+     - sign-off's slack item of the ECO lane
+
+The ECO revision's lane passes sign-off's timing and equivalence, and its top has had partial
+runs only. Use the revision's views with that in mind.
 
 No chip-level timing of the trigger link or of the PHY boundary has been run with these views.
