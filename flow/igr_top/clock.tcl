@@ -95,9 +95,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
-# Clock the trigger input register from the net above its leaf
+# Clock the trigger input register from the net above its leaf, through one delay buffer
 # trig_in may change right at the clock edge, so a register on a late leaf needs hold buffers at FF
-# that take about three times their delay out of the setup window at SS.
+# that take about three times their delay out of the setup window at SS. Without the delay buffer
+# the register came 36 ps before the mean arrival at SS, over the port skew limit of 34.5 ps.
 set trigger_flops 0
 foreach inst [$block getInsts] {
   if {![string match {u_record.u_merge.trig_pin_q*} [$inst getName]]} continue
@@ -106,7 +107,10 @@ foreach inst [$block getInsts] {
   set parent [[$leaf findITerm A] getNet]
   $clock_pin disconnect
   $clock_pin connect $parent
-  puts "trigger register [$inst getName]: clocked from [$parent getName] above [$leaf getName]"
+  set box [$inst getBBox]
+  delay_clock_pin $clock_pin clock_delay_trigger $delay_buffer \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
+  puts "trigger register [$inst getName]: clocked from [$parent getName] above [$leaf getName], through one delay buffer"
   incr trigger_flops
 }
 if {$trigger_flops != 1} { error "found $trigger_flops trigger input registers, not one" }
