@@ -25,16 +25,28 @@ the lane, the ECO lane and the top in CI with byte-identical final DEFs.
 Sign-off
 ========
 
-The lane gives SIGNOFF PASS in one whole run (28 checks). The top's whole run fails on one
-endpoint::
+The lane gives SIGNOFF PASS in one whole run (28 checks). The top gives SIGNOFF FAIL in one whole
+run, with 26 checks passed and three failed::
 
     FAIL  slack        41 of 42 items passed, 4492 s
             fail setup/func/SS: -0.003231 ns (at least 0), rx_data[45] to u_lane1/rx_data[5];
             1 of 22601 endpoints miss, by 0.003231 ns in all
+    FAIL  clocks       15 of 16 items passed, 6311 s
+            fail port_skew/func/SS/clk_core: 0.036003 ns (at most 0.03448),
+            u_record.u_merge.trig_pin_q$_DFF_P_/CLK at 0.5532, mean 0.5892
+    FAIL  routing      5 of 6 items passed, 8165 s
+            fail rules/Metal_Spacing/M5: 16 in .../routing/violations.txt
+    SIGNOFF FAIL igr_top (not signed off): 26 passed; failed: routing, slack, clocks
 
-The path carries three hold buffers that the routed hold repair put there against the lanes' 23 ps
-of hold uncertainty (design plan, section Clock tree). The top's worst hold is +14.1 ps at FF,
-now on ``trig_in`` into ``trig_pin_q``, which r14 missed by 6.6 ps.
+The setup path carries three hold buffers that the routed hold repair put there against the lanes'
+23 ps of hold uncertainty (design plan, section Clock tree). The top's worst hold is +14.1 ps at
+FF, now on ``trig_in`` into ``trig_pin_q``, which r14 missed by 6.6 ps. Hanging that register on
+the net above its leaf overshot, though: it is now clocked 36.0 ps before the mean arrival at SS,
+1.5 ps over the port skew limit. The 16 routing faults are the router's markers. Each lies between
+one of the lane pins ``cap_watermark[8]``, ``scan_out[5]`` and ``scan_in[0]`` and the abstract's
+obstruction beside it. The lane's views leave 36 nm of room beside a pin, where M5 asks 72 nm from
+a wide shape, and the lane's final DEF has no metal in that gap. Power with the lanes is 407 mW and
+IR drop 1.61% on VDD and 1.81% on VSS (estimates).
 
 The ECO revision was judged in partial runs while the top's whole run went on. The revised lane
 passes frozen, equiv, electrical and slack (+6.2 ps setup, +12.0 ps hold). The equiv item, which
@@ -57,6 +69,12 @@ endpoint as the base top (-3.2 ps), where r10 missed by 21.2 ps on 40 endpoints.
    * - top setup and hold
      - +6.1 ps, +8.5 ps (r09)
      - -3.2 ps (one endpoint), +14.1 ps
+   * - top verdict
+     - SIGNOFF OPEN on three 'tool:' rows (r09)
+     - SIGNOFF FAIL on slack, clocks and routing
+   * - top power, IR drop (estimates)
+     - 413 mW, 1.59% and 1.77% (r09)
+     - 407 mW, 1.61% and 1.81%
    * - top equiv, rtl, placement
      - 'tool:' rows (r09)
      - PASS, PASS, PASS
@@ -88,11 +106,31 @@ Project checks
      - 58 added and 15 moved, 73 against 400
    * - ECO port arcs (``make eco-arcs``)
      - FAIL, 2.74 ps at SS and 1.18 ps at FF on ``cap_data`` clock-to-output arcs
+   * - clock tree on sign-off's parasitics (``make clock-tree``)
+     - PASS, worst slew 69.7 ps at SS (``clock_trunk_1/A``) against 85 ps
+   * - flat timing on sign-off's parasitics (``make flat-timing``)
+     - FAIL, setup -0.9 ps at SS on the rx_data[45] path, hold +11.8 ps at FF
 
-The router left 16 Metal Spacing markers on M5 in the top, where top nets pass within spacing of
-lane wires that reach the partition's north edge in its abstract (four places on each lane). The
-flow's final figure of the revised lane reads -4.7 ps at SS on the layout tool's extraction, where
+The router's 16 markers are the routing faults above. The flow's final figure of the revised lane reads -4.7 ps at SS on the layout tool's extraction, where
 sign-off reads +6.2 ps. Both are listed in signoff/pending.
 
-Not run in r16: the ECO lane's and the ECO top's whole runs, flat timing and the clock tree
-measurement on sign-off's parasitics, and ``make signoff`` from a clean checkout.
+.. list-table:: Clock tree on sign-off's parasitics
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - insertion in a partition, skew
+     - 185.4 to 215.0 ps, 29.5 ps
+     - 106.2 to 128.2 ps, 21.9 ps
+     - 380 ps, 60 ps
+   * - insertion from the corner pin to any flop, skew
+     - 553.3 to 609.2 ps, 55.9 ps
+     - 330.3 to 405.3 ps, 75.0 ps
+     - 650 ps, 120 ps
+
+Sign-off's DRC passed on the merged GDS, but it ran on 378 of the die's 1,890 windows and leaves
+the rules that stock blocks break unjudged, so it does not show the router's 16 places clean.
+
+Not run in r16: the ECO top's whole run, and ``make signoff`` from a clean checkout.

@@ -235,6 +235,26 @@ Runs
      - 0
      - 74,489 synthesized, 84,396 placed
      - 13,335 um2
+   * - r16
+     - top
+     - GDS, SIGNOFF FAIL in one whole run (slack, clocks, routing)
+     - -3.2 ps (sign-off, one endpoint)
+     - -3.2 ps
+     - +14.1 ps (sign-off)
+     - 292 global markers, cleared
+     - 16
+     - 38,955 synthesized, 58,321 placed
+     - 7,570 um2
+   * - r16
+     - top, ECO lanes
+     - GDS, slack, electrical, equiv, rtl and placement alone
+     - -3.2 ps (sign-off, one endpoint)
+     - -3.2 ps
+     - +14.1 ps (sign-off)
+     - as r16 top
+     - 16
+     - as r16 top
+     - 7,570 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
