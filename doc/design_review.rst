@@ -243,11 +243,12 @@ last passed, or says that it has not run yet.
        where the r14 layout read +7.0 ps. More hold margin moved the miss into setup (-9.7 ps at
        SS), so buffers alone cannot close the window.
      - medium
-     - ``trig_pin_q`` is clocked from the net above its leaf, which takes the leaf's delay out
-       of the hold it needs, and the flow's hold repair does the rest. A miss that remains goes
-       back into signoff/pending with the new figures.
-     - the top's sign-off slack item and flat timing, at FF in both modes
-     - passed, r16: +14.1 ps at sign-off and +11.8 ps flat on this path
+     - ``trig_pin_q`` is clocked from the net above its leaf through one delay buffer, which
+       takes most of the leaf's delay out of the hold it needs and keeps the register within the
+       port skew limit. The net alone (r16) gave +14.1 ps of hold but put the register 36.0 ps
+       before the mean arrival, over the 34.48 ps limit.
+     - the top's sign-off slack and clocks items and flat timing
+     - slack passed, r17: +6.7 ps at sign-off and +4.4 ps flat on this path
    * - T4
      - The clock slew limit is rounded up from 87 ps to 90 ps, so it no longer implies
        sign-off's 60 ps at the typical corner. A register clock pin at 90 ps at SS reads about
@@ -264,10 +265,10 @@ last passed, or says that it has not run yet.
        r07 and r09). The 0.169 mm2 is the earlier outline of about 650 x 260 um. The block
        draws 413 mW over 0.186 mm2, 2.2 W/mm2, about 1.9 times the stated figure.
      - low
-     - open. The table takes sign-off's powers and the outline of 690.12 x 270.00 um. The drop
-       shares stay, since both levels passed on the measured power.
+     - The table takes sign-off's powers of run r16 and the outline of 690.12 x 270.00 um. The
+       drop shares stay, since both levels passed on the measured power.
      - the top's power and ir items with the lanes' own power
-     - passed, r09
+     - passed, r16
    * - T6
      - The chain table does not match main's build. The rebuilt lane holds 15,922 flops with
        1,991 on chains 3 and 7, so the core chains are 9,142, 9,141, 9,142, 9,145, 9,142,

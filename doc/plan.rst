@@ -1060,30 +1060,28 @@ The hand-off sheet allows 3% static drop per rail, 18.9 mV at 0.63 V. Because th
 levels add, it is split as 1% (6.3 mV) inside the partition and 2% (12.6 mV) at the top. Macro
 power is 3 mW for each 256x64 and 128x64 and 9 mW for each 256x256.
 
-.. list-table:: Power estimate
+.. list-table:: Power in the sustained workloads (run r16, estimates)
    :header-rows: 1
    :widths: 30 20 20 20
 
    * - level
      - macros
-     - logic
+     - logic and clock
      - total
    * - lane, each
-     - 18 mW
-     - 27 mW
-     - 45 mW
-   * - top
-     - 30 mW
-     - 10 mW
-     - 40 mW
-   * - block
-     - 102 mW
-     - 118 mW
-     - 220 mW
+     - 50.1 mW
+     - 27.8 mW
+     - 77.9 mW
+   * - block, lanes included
+     -
+     -
+     - 407.0 mW
 
-The block's 220 mW over 0.169 mm2 is about 1.3 W/mm2. The logic figures are estimates. The macro
-figures rest on the macros' typical-only models and are estimates as well. At the top each lane
-draws its own run's power. The drops come from the IR runs of each level.
+The block draws 407 mW over 0.186 mm2, about 2.2 W/mm2, where the first estimate was 220 mW and
+1.3 W/mm2 over an outline of 0.169 mm2. The macro figures rest on the macros' typical-only models,
+so every figure here is an estimate. At the top each lane draws its own run's power. The drops
+come from the IR runs of each level: 0.87% in the lane and 1.61% on VDD and 1.81% on VSS at the
+top with the lanes (run r16), within the 1% and 2% shares.
 
 Vt rule
 =======

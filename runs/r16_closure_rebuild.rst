@@ -48,11 +48,12 @@ obstruction beside it. The lane's views leave 36 nm of room beside a pin, where 
 a wide shape, and the lane's final DEF has no metal in that gap. Power with the lanes is 407 mW and
 IR drop 1.61% on VDD and 1.81% on VSS (estimates).
 
-The ECO revision was judged in partial runs while the top's whole run went on. The revised lane
-passes frozen, equiv, electrical and slack (+6.2 ps setup, +12.0 ps hold). The equiv item, which
-left three Chien search registers undecided in r08, passes with the FEC units kept as units. The
-revision's top passes equiv, rtl and placement, and its slack item fails on the same single
-endpoint as the base top (-3.2 ps), where r10 missed by 21.2 ps on 40 endpoints.
+The revised lane gives SIGNOFF PASS in one whole run (29 checks, frozen parts and the cell goals
+among them): +6.2 ps setup, +12.0 ps hold, 77.9 mW, 0.87% drop. The equiv item, which left three
+Chien search registers undecided in r08, passes with the FEC units kept as units. The revision's
+top was judged in a partial run while the base top's whole run went on. It passes equiv, rtl and
+placement, and its slack item fails on the same single endpoint as the base top (-3.2 ps), where
+r10 missed by 21.2 ps on 40 endpoints.
 
 .. list-table:: Sign-off figures, r09 and r10 against r16
    :header-rows: 1
@@ -80,10 +81,10 @@ endpoint as the base top (-3.2 ps), where r10 missed by 21.2 ps on 40 endpoints.
      - PASS, PASS, PASS
    * - ECO lane setup and hold
      - +1.2 ps, +9.2 ps (r08)
-     - +6.2 ps, +12.0 ps (partial run)
-   * - ECO lane equiv
-     - 3 registers undecided (r08)
-     - PASS (partial run)
+     - +6.2 ps, +12.0 ps
+   * - ECO lane verdict
+     - SIGNOFF OPEN on one 'tool:' row, equiv (r08)
+     - SIGNOFF PASS
    * - ECO top setup and hold
      - -21.2 ps on 40 endpoints, +9.5 ps (r10)
      - -3.2 ps on one endpoint, +14.1 ps (partial run)
@@ -133,4 +134,5 @@ sign-off reads +6.2 ps. Both are listed in signoff/pending.
 Sign-off's DRC passed on the merged GDS, but it ran on 378 of the die's 1,890 windows and leaves
 the rules that stock blocks break unjudged, so it does not show the router's 16 places clean.
 
-Not run in r16: the ECO top's whole run, and ``make signoff`` from a clean checkout.
+Not run in r16: the ECO top's whole run, ``make signoff`` from a clean checkout and ``make
+handoff``. Run r17 follows up the top's clocks miss.

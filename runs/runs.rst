@@ -255,6 +255,26 @@ Runs
      - 16
      - as r16 top
      - 7,570 um2
+   * - r16
+     - lane, ECO revision
+     - GDS, SIGNOFF PASS in one whole run
+     - +6.2 ps (sign-off)
+     - 0
+     - +12.0 ps (sign-off)
+     - as r16 lane
+     - 0
+     - 74,514 synthesized, 84,454 placed
+     - 13,341 um2
+   * - r17
+     - top
+     - GDS, slack and clocks alone
+     - +3.4 ps (sign-off)
+     - 0
+     - +6.7 ps (sign-off)
+     - not recorded
+     - 16
+     - 38,955 synthesized, 58,452 placed
+     - not recorded
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
