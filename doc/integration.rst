@@ -179,19 +179,19 @@ from a bump array over the whole block.
      - VSS
    * - lane, inside the partition
      - 1%
-     - 0.86% (6.05 mV), run r07
-     - 0.87% (6.11 mV), run r07
+     - 0.86% (6.05 mV), run r16
+     - 0.87% (6.11 mV), run r16
    * - top, with the lanes' power
      - 2%
-     - 1.59% (11.2 mV), run r09
-     - 1.77% (12.4 mV), run r09
+     - 1.61% (11.3 mV), run r16
+     - 1.81% (12.6 mV), run r16
    * - sum
      - 3%
-     - 2.46%
-     - 2.65%
+     - 2.47%
+     - 2.68%
 
-The whole instance draws 413 mW in the top's sustained workload (run r09, an estimate), of which
-each lane draws 78.9 mW.
+The whole instance draws 407 mW in the top's sustained workload (run r16, an estimate), of which
+each lane draws 77.9 mW.
 
 Resets
 ======
@@ -303,14 +303,12 @@ differ only inside the lanes.
      - base layout with 58 cells added and 15 moved, run r16
    * - lane sign-off
      - SIGNOFF PASS, run r16
-     - ECOLANEROW
+     - SIGNOFF PASS, run r16
    * - top sign-off
-     - SIGNOFF FAIL, setup -3.2 ps at SS on one ``rx_data`` endpoint, run r16
-     - slack alone, the same endpoint, run r16
+     - SIGNOFF FAIL on slack, clocks and routing, run r16, slack met in run r17
+     - slack alone on the r16 layout, run r16
 
-Software written for either revision runs on both, because the threshold resets to 15. Until the
-top's setup miss is closed, both revisions meet ``rx_data[45]`` only with 271.8 ps outside the
-block in place of 275 ps (run r16).
+Software written for either revision runs on both, because the threshold resets to 15.
 
 Pending items
 =============

@@ -976,7 +976,9 @@ every flop is a scan flop. Its macros are four 256x64 of 16.72 x 42.0 um and two
 33.6 um, 4,860 um2 with their 2.16 um halos. The core is the square of 12,438 / 0.62 + 4,860 =
 24,921 um2, rounded up to 1.08 um (4 rows): 158.76 um, and the die adds 1.08 um on each side. The
 cells then fill 61.8% of the rows at placement and 65.2% after clock tree, repair and routing.
-The early estimate of 12,000 flops, and with it the 151 um outline, was low.
+The early estimate of 12,000 flops, and with it the 151 um outline, was low. The lane's setup holds the core
+at this side, so later netlists do not move the outline. The lane of run r16 (74,489 cells after
+the changes after freeze) starts at 60.9% in it.
 
 The top holds 39,432 cells of its own. It is 4.99 + 4 x 160.92 + 3 x 11.98 + 5.52 = 690.12 um
 wide, with each partition on the 0.048 um track pitch of M5 so that the router reaches every
