@@ -325,32 +325,27 @@ open. A miss is a target that the design does not meet yet.
      - kind
      - what is open
      - what stands in
-   * - ``igr_top:slack:setup/func/SS``
+   * - ``igr_top:routing:rules/Metal_Spacing/M5`` and its ECO twin
      - miss
-     - setup -3.2 ps at SS on one endpoint, ``rx_data[45]`` into lane 1, through three hold buffers (run r16)
-     - none, the top is not signed off
-   * - ``igr_top_eco:slack:setup/func/SS``
-     - miss
-     - the same endpoint in the ECO revision's top, which is the same layout
-     - none
-   * - ``flat_timing_SS_func_setup``
-     - miss
-     - flat setup -0.9 ps at SS on the same path
-     - none
+     - 16 spacing faults on M5 where top nets pass the lane abstract's obstruction beside three
+       lane pins at the lanes' north edges (runs r16 and r17)
+     - sign-off's DRC of the merged GDS passes, on a sample of windows
    * - ``igr_top_route_router_markers``, ``igr_top_final_router_markers``
      - miss
-     - 16 spacing markers on M5 where top nets pass lane wires at the lanes' north edges
-     - sign-off's DRC of the GDS passes on a sample of windows
+     - the router's markers at the same 16 places
+     - as above
    * - ``eco-arcs``
      - miss
-     - the ECO lane's ``cap_data`` clock-to-output arcs move by up to 2.74 ps at SS against the base lane's views
+     - the ECO lane's ``cap_data`` clock-to-output arcs move by up to 2.74 ps at SS against the base
+       lane's views
      - the ECO top is timed with the ECO lane's own views
-   * - ``eco/igr_lane_final_setup``
+   * - ``eco/igr_lane_final_setup``, ``igr_top_route_setup``, ``igr_top_final_setup``
      - miss
-     - the flow's own final figure of the ECO lane is -4.7 ps, where sign-off reads +6.2 ps
-     - sign-off's slack item of the ECO lane
+     - the flow's own final figures of the ECO lane (-4.7 ps) and of the top (-0.1 ps), where
+       sign-off reads +6.2 ps and +3.4 ps
+     - sign-off's slack items
 
-The ECO revision's lane passes sign-off's timing and equivalence, and its top has had partial
-runs only. Use the revision's views with that in mind.
+The ECO revision's lane is signed off (run r16). Its top has had one partial run, on the layout
+of r16, so use the revision's top views with that in mind.
 
 No chip-level timing of the trigger link or of the PHY boundary has been run with these views.
