@@ -28,8 +28,10 @@ def subtract(rect, hole):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef", help="abstract to rewrite in place")
-    parser.add_argument("--side", type=float, default=0.036, help="room beside each pin along the edge, um")
-    parser.add_argument("--depth", type=float, default=0.06, help="room inward of each pin, um")
+    # A closed obstruction counts as wide metal: M4 and M5 keep 72 nm from a shape over 25 nm wide.
+    # A wire that ends on a pin reaches up to 23 nm past the pin's inner end for its via or end cap.
+    parser.add_argument("--side", type=float, default=0.072, help="room beside each pin along the edge, um")
+    parser.add_argument("--depth", type=float, default=0.12, help="room inward of each pin, um")
     args = parser.parse_args()
 
     with open(args.lef) as source:
