@@ -30,7 +30,7 @@ layout_common := flow/lib.tcl $(LAYOUT_HOOKS) tools/tools.mk
 # stamp: rewrite a stage's stamp when the content of its inputs changed
 stamp = @mkdir -p $(@D) && $(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(1)"
 
-.PHONY: all synth floorplan place clock route final views pictures check-floorplan check-eco eco handoff early early-lane early-top lane top clean FORCE
+.PHONY: all synth floorplan place clock route final views pictures check-floorplan check-eco eco eco-layout handoff early early-lane early-top lane top clean FORCE
 FORCE:
 
 all: final views pictures check-floorplan
@@ -184,7 +184,12 @@ check-eco: $(ECO_LANE)/final.odb
 	$(PYTHON) scripts/check_eco.py --start tests/cases/eco_budget_bad/start.def --final tests/cases/eco_budget_bad/final.def \
 	  --limit 5 --expect tests/cases/eco_budget_bad/expected.txt
 
-eco: eco-bench eco-top-bench $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds $(ECO_LANE)/final_small.png check-eco eco-arcs
+# Revision's netlist, layouts, views and thumbnail
+# Keep these files under a phony target of their own. Under .SECONDARY make builds a missing file
+# only after the phony prerequisites beside it have passed, so a failing eco-arcs left them unbuilt.
+eco-layout: $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE)/views/igr_lane.lef $(ECO_TOP)/final.gds $(ECO_LANE)/final_small.png
+
+eco: eco-bench eco-top-bench eco-layout check-eco eco-arcs
 
 # Hand-off views of each revision for chip integration
 # Each top's views come from the layout that its sign-off configuration names, with sign-off's parasitics.
@@ -194,6 +199,10 @@ signoff_def = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("sig
 TOP_DEF := $(call signoff_def,igr_top)
 ECO_TOP_DEF := $(call signoff_def,igr_top_eco)
 view_spefs = $(foreach corner,$(VIEW_CORNERS),build/signoff/$(1)/parasitics/$(corner).spef)
+
+# Stop with the reason where a sign-off run's parasitics are missing
+build/signoff/%.spef:
+	@echo "$@ is missing: the views read the parasitics of a whole sign-off run, which make signoff writes"; exit 1
 
 # top_views DIR DEF LANE_VIEWS RUN: write the top's abstract, netlist and timing views, one corner a session
 define top_views
@@ -346,6 +355,8 @@ clean:
 
 # Sign-off of every level, then the project's own checks
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
+# The revision's benches and checks are steps as well, so a listed miss among them, such as eco-arcs,
+# cannot stop the sign-off runs before they start.
 SIGNOFF_STEPS = \
   "$(SIGNOFF) run signoff/igr_lane.toml --record" \
   "$(SIGNOFF) run signoff/igr_top.toml --record" \
@@ -367,7 +378,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory equiv-eco"
 
 .PHONY: signoff
-signoff: final views pictures eco
+signoff: final views pictures eco-layout
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if eval "$$step"; then echo "--- passed"; else echo "--- FAILED"; failed=$$((failed + 1)); fi; \
