@@ -21,8 +21,8 @@ the kit from its default ``$FLOW_HOME/platforms/asap7`` and needed no other vari
        targets met
      - 1,132 s
    * - ``make signoff``
-     - not run, since it starts four whole sign-off runs that take hours; ``make -n signoff`` lists
-       them. It would have stopped before the first one, because its prerequisite ``eco`` fails
+     - not run, since it starts four whole sign-off runs that take hours (``make -n signoff`` lists
+       them). It would have stopped before the first one, because its prerequisite ``eco`` fails
      -
    * - ``make eco THREADS=4``
      - failed at ``eco-arcs`` on the listed port-arc miss, and left the ECO synthesis, the GDS of
@@ -36,9 +36,9 @@ the kit from its default ``$FLOW_HOME/platforms/asap7`` and needed no other vari
      - worked, 39 steps passed and none failed, on the layouts that ``make`` had built
      - 1,296 s
 
-The clean build came out as the runs that the README cites. The lane's final DEF and the ECO
-lane's final DEF are byte for byte those of run r16, on 4 threads where r16 had 8. CI printed the
-README's coverage and mutant figures, and the benches printed ``codeword_cycles 136`` and
+The lane's final DEF and the ECO lane's final DEF are byte for byte those of run r16, on 4 threads
+where r16 had 8. The top's DEF was not compared with that of a run. CI printed the README's
+coverage and mutant figures, and the benches printed ``codeword_cycles 136`` and
 ``fec_latency_cycles 176``. Its longest part was the top's mutants (1,293 s) beside the flow.
 
 ECO targets
@@ -47,14 +47,14 @@ ECO targets
 The Makefile sets ``.SECONDARY`` without prerequisites, so make treats every file as intermediate
 and builds a missing one only after the phony prerequisites beside it have passed. ``eco`` listed
 the ECO files beside the phony benches, ``check-eco`` and ``eco-arcs``. From a clean build the
-benches, the ECO layout (which ``check-eco`` needs), its views and ``check-eco`` ran, ``eco-arcs``
-failed with the miss that signoff/pending lists::
+benches, the ECO layout (which ``check-eco`` needs), its views and ``check-eco`` ran. Then
+``eco-arcs`` failed on the miss that signoff/pending lists, and make never reached the ECO
+synthesis, the two GDS merges and the thumbnail::
 
     worst moves: SS 2.74 ps, FF 1.18 ps
     make: *** [eco/eco.mk:93: eco-arcs] Error 1
 
-and make never reached the ECO synthesis, the two GDS merges and the thumbnail. A second
-``make eco`` did the same in 52 s. ``make signoff`` listed ``eco`` as a prerequisite, so the same
+A second ``make eco`` did the same in 52 s. ``make signoff`` listed ``eco`` as a prerequisite, so the same
 miss would have stopped it before any sign-off run, although ``eco-arcs`` is one of its own steps.
 
 The files now stand under a phony target of their own, ``eco-layout``, which ``eco`` and
@@ -64,15 +64,16 @@ README's Use section says what each command builds, that ``make eco`` fails at `
 the miss stands, that ``make signoff`` takes hours, that ``make handoff`` follows it, and how
 ``THREADS`` is set.
 
-.. list-table:: After the fix, in the same clone
+.. list-table:: After the fix (commit 8a1e31e), in the same clone
    :header-rows: 1
 
    * - command
      - result
      - wall time
-   * - ``make eco THREADS=4``
-     - both ECO GDS files and the thumbnail built, then ``eco-arcs`` failed as listed
-     - 439 s
+   * - ``make eco THREADS=4``, with build/eco removed first
+     - the ECO synthesis (74,514 cells, as in r16), the edited lane, its views, both ECO GDS files
+       and the thumbnail built, then ``eco-arcs`` failed as listed
+     - 622 s
    * - ``make handoff``
      - stopped with ``build/signoff/igr_top/parasitics/SS.spef is missing`` and the reason
      - 8 s
@@ -105,7 +106,7 @@ The flow's own final figures of this build, against the README's table:
      - 84,396 placed and routed (r16), the same count without the tap cells
    * - top cells, final stage
      - 58,452
-     - 58,321 with taps and fill (r16); the runs table gives 58,452 for r17
+     - 58,321 with taps and fill (r16), and the runs table gives 58,452 for r17
    * - top SLVT share
      - 1.47%
      - 1.8% (r16)
