@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 open_stage final $sdc_func $repair_corners
 set build $::env(ECO_DIR)
 set_propagated_clock [all_clocks]
-tool_step extraction_rules
 set_dont_use [concat $dont_use_cells $repair_dont_use]
 run_hook eco
 set block [ord::get_db_block]
@@ -48,8 +47,16 @@ foreach cell [concat [get_fanin -to [all_outputs] -only_cells] [get_fanout -from
 }
 puts "ports: [llength $port_cells] cells of port paths held, [dict size $output_registers] registers launch to an output, [dict size $port_registers] meet a port"
 
-# Open the incremental session before any edit
+# Take the port budgets' reference register from extracted wires
+# The constraints place each port delay at the register nearest the mean clock arrival, which
+# open_stage chose before extraction. That register comes 9.7 ps after the mean on extracted
+# wires, which read the ring inputs' setup 9.7 ps too short (-4.7 ps against sign-off's +6.2 ps).
+tool_step extraction_rules
 tool_step extract
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# Open the incremental session before any edit
 tool_step eco_open
 
 # Add one gate, its output on a new net named after it, its inputs on the nets given
@@ -381,8 +388,11 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# Report timing on extracted wires at both corners
+# Report timing on extracted wires at both corners, the port budgets taken from them again
+tool_step extraction_rules
 tool_step extract
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/final.setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/final.hold.txt
 report_checks -path_delay max -through [get_nets eco_*_out] -digits 1 > $build/eco.paths.txt
