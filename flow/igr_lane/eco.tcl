@@ -11,16 +11,18 @@ set block [ord::get_db_block]
 set start_cells [llength [$block getInsts]]
 set anchors {}
 
-# Hold the clock tree in place while the edits are legalized
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { [$iterm getInst] setPlacementStatus FIRM }
-  }
+# Hold every cell of the base layout in place while the edits are legalized
+# Legalization otherwise shifts base cells aside, and their nets, clock leaves among them, are
+# routed again. The new cells go into free sites alone. Fillers are taken out and put back anew.
+set held_in_place {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [string match FILLER* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIRM
+  lappend held_in_place $inst
 }
 
-# Hold the cells of the port paths in place as well, and note the registers at their ends
-# The frozen top was closed on this lane's port timing, so the edits may neither move these cells
+# Note the cells of the port paths and the registers at their ends
+# The frozen top was closed on this lane's port timing, so the edits may neither slow these paths
 # nor load or reclock a register that launches to or captures from a port. Reset, scan enable and
 # test mode reach nearly every register and are left out.
 proc plain_name {object} {
@@ -34,18 +36,16 @@ set output_registers [dict create]
 foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
   dict set output_registers [plain_name $cell] 1
 }
-set port_registers $output_registers
+set input_registers [dict create]
 foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
-  dict set port_registers [plain_name $cell] 1
+  dict set input_registers [plain_name $cell] 1
 }
-set port_cells {}
+set port_registers [dict merge $output_registers $input_registers]
+set port_cells [dict create]
 foreach cell [concat [get_fanin -to [all_outputs] -only_cells] [get_fanout -from $data_inputs -only_cells]] {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus FIRM
-  lappend port_cells $inst
+  dict set port_cells [plain_name $cell] 1
 }
-puts "ports: [llength $port_cells] cells of port paths held, [dict size $output_registers] registers launch to an output, [dict size $port_registers] meet a port"
+puts "ports: [llength $held_in_place] base cells held, [dict size $port_cells] cells on port paths, [dict size $output_registers] registers launch to an output, [dict size $port_registers] meet a port"
 
 # Take the port budgets' reference register from extracted wires
 # The constraints place each port delay at the register nearest the mean clock arrival, which
@@ -348,6 +348,275 @@ for {set bit 0} {$bit < 4} {incr bit} { [$threshold_flop($bit) findITerm CLK] co
 puts [format "clock: deg_threshold\[3:0\] on %s, %.1f um from its driver, %d port registers kept off" \
   [$clock_leaf getName] [ord::dbu_to_microns $nearest] [dict size $port_registers]]
 
+# Find the wires that the edits must keep away from: the port paths' nets and the clock tree
+# The router lays new and rerouted wires on free tracks beside any wire. Beside a port path's
+# wire such a neighbour adds 0.1 to 0.3 fF, which moved the lane's clock-to-output arcs by up to
+# 3 ps (run r16). The nets that the edits connect to are rerouted anyway and are left out.
+set edited_nets [dict create]
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set edited_nets [$net getName] $net }
+  }
+}
+set kept_nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $edited_nets $name]} continue
+  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+    dict set kept_nets $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [string map {\\ ""} [[$iterm getInst] getName]]
+    if {[dict exists $port_cells $driver]} { dict set kept_nets $name $net }
+  }
+}
+
+# Bound the search by boxes around the edited nets, 10 um beyond their pins
+set margin [ord::microns_to_dbu 10.0]
+set edge [ord::microns_to_dbu 0.5]
+set die [$block getDieArea]
+set boxes {}
+dict for {name net} $edited_nets {
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin] - $margin)}]
+    set y0 [expr {min($y0, [$box yMin] - $margin)}]
+    set x1 [expr {max($x1, [$box xMax] + $margin)}]
+    set y1 [expr {max($y1, [$box yMax] + $margin)}]
+  }
+  lappend boxes [list [expr {max($x0, [$die xMin] + $edge)}] [expr {max($y0, [$die yMin] + $edge)}] \
+    [expr {min($x1, [$die xMax] - $edge)}] [expr {min($y1, [$die yMax] - $edge)}]]
+}
+proc in_boxes {x0 y0 x1 y1} {
+  global boxes
+  foreach box $boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$x1 > $box_x0 && $x0 < $box_x1 && $y1 > $box_y0 && $y0 < $box_y1} { return 1 }
+  }
+  return 0
+}
+set region [lindex $boxes 0]
+foreach box $boxes {
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  lassign $region x0 y0 x1 y1
+  set region [list [expr {min($x0, $box_x0)}] [expr {min($y0, $box_y0)}] [expr {max($x1, $box_x1)}] [expr {max($y1, $box_y1)}]]
+}
+lassign $region region_x0 region_y0 region_x1 region_y1
+
+# Keep the new cells off the kept nets' cells and from under their M2 wires
+# A new cell beside such a cell, or under its M2 wire, makes the router enter that cell's pins
+# anew and reroute the kept net.
+set keep_side [ord::microns_to_dbu 0.108]
+set keep_row [ord::microns_to_dbu 0.135]
+set place_blockages {}
+set kept_cells [dict create]
+dict for {name net} $kept_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [dict exists $kept_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {![in_boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+    dict set kept_cells [$inst getName] 1
+    lappend place_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $keep_side}] [$box yMin] \
+      [expr {[$box xMax] + $keep_side}] [$box yMax]]
+  }
+}
+
+# Collect the shapes of a net's wire, a via on both of its layers
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} continue
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 1]
+      }
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+    }
+  }
+  return $shapes
+}
+
+# Note a shape on a layer, in bins of 2 um, with the spacing that it asks of others
+set bin [ord::microns_to_dbu 2.0]
+set occupied [dict create]
+proc occupy {layer x0 y0 x1 y1 space} {
+  global occupied bin
+  for {set bin_x [expr {$x0 / $bin}]} {$bin_x <= $x1 / $bin} {incr bin_x} {
+    for {set bin_y [expr {$y0 / $bin}]} {$bin_y <= $y1 / $bin} {incr bin_y} {
+      dict lappend occupied "$layer,$bin_x,$bin_y" [list $x0 $y0 $x1 $y1 $space]
+    }
+  }
+}
+
+# Note every shape of the region on the signal layers, and the kept nets' plain wires
+# Wide shapes, non-default rules, supply vias, pins and macros ask three spacings, which keeps the
+# blocked tracks clear of their wider spacing and end-of-line rules.
+set keep_layers {M2 M3 M4 M5 M6}
+set tech [$block getTech]
+foreach name $keep_layers {
+  set layer [$tech findLayer $name]
+  set keep_width($name) [$layer getWidth]
+  set keep_space($name) [$layer getSpacing]
+}
+set kept_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] < $region_x0 || [$box xMin] > $region_x1 || [$box yMax] < $region_y0 || [$box yMin] > $region_y1} continue
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL"} {
+          set layers [list $layer]
+        } else {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          if {$via eq "NULL"} continue
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        }
+        foreach layer $layers {
+          set name [$layer getName]
+          if {$name ni $keep_layers} continue
+          set wide [expr {$layer ne [$box getTechLayer] || min([$box getDX], [$box getDY]) > $keep_width($name)}]
+          occupy $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {$wide ? 3 * $keep_space($name) : $keep_space($name)}]
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set box [$wire getBBox]
+  if {[$box xMax] < $region_x0 || [$box xMin] > $region_x1 || [$box yMax] < $region_y0 || [$box yMin] > $region_y1} continue
+  set kept [dict exists $kept_nets [$net getName]]
+  set rule [$net getNonDefaultRule]
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x0 y0 x1 y1 via
+    if {$layer ni $keep_layers} continue
+    set wide [expr {$rule ne "NULL" || min($x1 - $x0, $y1 - $y0) > $keep_width($layer)}]
+    occupy $layer $x0 $y0 $x1 $y1 [expr {$wide ? 3 * $keep_space($layer) : $keep_space($layer)}]
+    if {!$kept || $via || $wide || ![in_boxes $x0 $y0 $x1 $y1]} continue
+    lappend kept_shapes [list $layer $x0 $y0 $x1 $y1]
+    if {$layer eq "M2"} {
+      lappend place_blockages [odb::dbBlockage_create $block [expr {$x0 - $keep_side}] [expr {$y0 - $keep_row}] \
+        [expr {$x1 + $keep_side}] [expr {$y1 + $keep_row}]]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $keep_layers} continue
+      occupy [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {3 * $keep_space([$layer getName])}]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach name $keep_layers { occupy $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {3 * $keep_space($name)}] }
+}
+
+# Find the free pieces of a track strip, at least 0.2 um long
+# Each noted shape blocks the strip where it comes within its spacing across the strip or 0.1 um
+# along it, and the strip's ends stay 0.1 um inside those of the kept wire.
+set end_space [ord::microns_to_dbu 0.1]
+proc free_pieces {layer x0 y0 x1 y1 vertical} {
+  global occupied bin end_space
+  set cuts {}
+  set seen [dict create]
+  for {set bin_x [expr {$x0 / $bin}]} {$bin_x <= $x1 / $bin} {incr bin_x} {
+    for {set bin_y [expr {$y0 / $bin}]} {$bin_y <= $y1 / $bin} {incr bin_y} {
+      if {![dict exists $occupied "$layer,$bin_x,$bin_y"]} continue
+      foreach shape [dict get $occupied "$layer,$bin_x,$bin_y"] {
+        if {[dict exists $seen $shape]} continue
+        dict set seen $shape 1
+        lassign $shape shape_x0 shape_y0 shape_x1 shape_y1 space
+        if {$vertical} {
+          set across [expr {$shape_x1 + $space > $x0 && $shape_x0 - $space < $x1}]
+          set along [list [expr {$shape_y0 - $end_space}] [expr {$shape_y1 + $end_space}]]
+        } else {
+          set across [expr {$shape_y1 + $space > $y0 && $shape_y0 - $space < $y1}]
+          set along [list [expr {$shape_x0 - $end_space}] [expr {$shape_x1 + $end_space}]]
+        }
+        if {$across} { lappend cuts $along }
+      }
+    }
+  }
+  if {$vertical} {
+    set low [expr {$y0 + $end_space}]
+    set high [expr {$y1 - $end_space}]
+  } else {
+    set low [expr {$x0 + $end_space}]
+    set high [expr {$x1 - $end_space}]
+  }
+  set pieces {}
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_high <= $low} continue
+    set end [expr {min($cut_low, $high)}]
+    if {$end - $low >= 2 * $end_space} { lappend pieces [list $low $end] }
+    set low [expr {max($low, $cut_high)}]
+    if {$low >= $high} break
+  }
+  if {$high - $low >= 2 * $end_space} { lappend pieces [list $low $high] }
+  set rects {}
+  foreach piece $pieces {
+    lassign $piece low high
+    if {$vertical} { lappend rects [list $x0 $low $x1 $high] } else { lappend rects [list $low $y0 $high $y1] }
+  }
+  return $rects
+}
+
+# Block the two free tracks on each side of the kept wires while the edits are routed
+# A neighbour two tracks away still added 0.12 fF over 7 um, so one track was not enough.
+set obstructions {}
+foreach shape $kept_shapes {
+  lassign $shape layer x0 y0 x1 y1
+  set width $keep_width($layer)
+  set space $keep_space($layer)
+  set vertical [expr {$x1 - $x0 < $y1 - $y0}]
+  set strips {}
+  foreach track {0 1} {
+    set offset [expr {$space + $track * ($width + $space)}]
+    if {$vertical} {
+      lappend strips [list [expr {$x0 - $offset - $width}] $y0 [expr {$x0 - $offset}] $y1]
+      lappend strips [list [expr {$x1 + $offset}] $y0 [expr {$x1 + $offset + $width}] $y1]
+    } else {
+      lappend strips [list $x0 [expr {$y0 - $offset - $width}] $x1 [expr {$y0 - $offset}]]
+      lappend strips [list $x0 [expr {$y1 + $offset}] $x1 [expr {$y1 + $offset + $width}]]
+    }
+  }
+  foreach strip $strips {
+    lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+    set strip_x0 [expr {max($strip_x0, $region_x0)}]
+    set strip_y0 [expr {max($strip_y0, $region_y0)}]
+    set strip_x1 [expr {min($strip_x1, $region_x1)}]
+    set strip_y1 [expr {min($strip_y1, $region_y1)}]
+    if {$strip_x1 <= $strip_x0 || $strip_y1 <= $strip_y0} continue
+    foreach rect [free_pieces $layer $strip_x0 $strip_y0 $strip_x1 $strip_y1 $vertical] {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rect]
+      occupy $layer {*}$rect $space
+    }
+  }
+}
+puts "keep out: [dict size $kept_nets] kept nets, [llength $kept_shapes] of their wires near [dict size $edited_nets] edited nets, [llength $obstructions] track pieces and [llength $place_blockages] cell sites blocked"
+
 # Place, route and time the edits, then repair on extracted wires
 set result [tool_step eco_route]
 puts "eco edits: $result"
@@ -380,9 +649,13 @@ puts "repair: [llength $held_cells] base cells and [llength $held_nets] base net
 # Repair the edits' own paths on extracted wires
 run_hook routed
 
-# Release the base layout again
+# Release the base layout again, and count the routing markers without the blocked tracks
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+foreach blockage $place_blockages { odb::dbBlockage_destroy $blockage }
+foreach inst $held_in_place { $inst setPlacementStatus PLACED }
+tool_step check_routes $build/route.drc.rpt
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -401,5 +674,4 @@ set faults [run_hook wiring]
 report_stage final [list router_markers [count_markers $build/route.drc.rpt] \
   wiring_faults [expr {$faults eq "" ? 0 : $faults}] unrouted_nets [count_unrouted] \
   eco_cells_added [llength $added] cells_before $start_cells cells_after [llength [$block getInsts]]]
-foreach inst $port_cells { $inst setPlacementStatus PLACED }
 save_stage final
