@@ -177,8 +177,11 @@ of its cell kind, so it runs on any rebuild of the base lane.
 The revised lane is placed in the base top's layout, which was closed on the base lane's port
 timing. The edits therefore keep off the port paths:
 
-* the cells of the port paths, from each data input to its first registers and from the last
-  registers to each output, are held in place while the edits are legalized;
+* every cell of the base layout is held in place while the edits are legalized, so the new cells
+  take free sites and no base cell moves (run r18);
+* the new cells keep off the sites beside the cells of the port paths and of the clock tree, and
+  from under their M2 wires, and the edits' wires keep off the two free tracks on each side of
+  those nets' wires while they are routed (run r18);
 * a register that launches to an output feeds the new logic through one buffer beside it, so its
   own net gains a single nearby pin (in run r12 bit 40 of the ring input register, the last flop
   of scan chain 0);
@@ -187,9 +190,11 @@ timing. The edits therefore keep off the port paths:
 * the reset is taken from leaves of its buffer tree beside the new gates, in the polarity that
   each gate needs, and not from the net behind the port's buffer, which every reset path shares.
 
-In run r12 the revised lane's port arcs still moved by up to 3.2 ps at SS: ``scan_out[0]``, whose
-flop the decode must read, and three ``cap_data`` outputs beside the new decode gates. The miss is
-listed in signoff/pending.
+The port paths here are the nets driven by a cell between a data port and its registers, the
+registers themselves included, and every net with a port. New and rerouted wires on the track
+beside such a wire added 0.1 to 0.3 fF each and moved ``cap_data`` clock-to-output arcs by up to
+3 ps (run r18). With the tracks kept free the worst move is 1.10 ps at SS, on ``cap_data[46]``, and
+the miss stays listed in signoff/pending.
 
 Gates that a register's D pin takes over, and the compare, are placed beside that register, and
 the others at the centre of the pins that they connect. The router then places and routes the

@@ -275,6 +275,16 @@ Runs
      - 16
      - 38,955 synthesized, 58,452 placed
      - not recorded
+   * - r18
+     - lane, ECO revision
+     - final stage and views, slack alone
+     - +8.0 ps (sign-off)
+     - 0
+     - +11.9 ps (sign-off)
+     - as r16 lane
+     - 0
+     - as r16 ECO lane
+     - not recorded
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
