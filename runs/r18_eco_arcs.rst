@@ -139,7 +139,10 @@ those of three trunk nets (``clknet_2_0__f``, ``clknet_2_1__f`` and ``clknet_5_1
 pin or in the parts written as TAPER. Trials that held the wires by other means did worse: double
 spacing on the new nets (9.6 ps), the new nets on M2 and M3 alone (2.6 ps), the new nets routed
 first (3.6 ps), the base nets made special (3.3 ps and 145 markers), and rerouting each new
-neighbour with its place blocked, which moved more nets in every round.
+neighbour with its place blocked, which moved more nets in every round. Keeping the new cells
+0.54 um from the port paths' cells let the router reroute ``cap_data[111]``, whose output
+transition then moved by 16.1 ps. Such a port net, once rerouted, moves its arcs far more than
+any neighbour, so ``make eco-arcs`` must be run after every rebuild of the ECO lane.
 
 Sign-off
 ========
