@@ -29,7 +29,10 @@ The base lane's final stage reads its constraints again after extraction and gav
 is why only the ECO lane missed. The ECO script now reads the constraints again after the first
 extraction, so the routed repair works on the right budgets, and once more after the final
 extraction, as the base lane's final stage does. Its final figure is +4.9 ps setup at SS and
-+12.5 ps hold at FF, with no endpoint under zero.
++12.5 ps hold at FF, with no endpoint under zero. The base lane's final stage writes
+``final.setup.txt`` before it reads the constraints again, so that report shows -4.9 ps on the
+same path while the stage's figure is +4.8 ps. It was left as it is, because a change there
+rebuilds the base lane.
 
 Port arcs
 =========
