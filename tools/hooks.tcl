@@ -71,8 +71,3 @@ proc hook_eco_route {} {
   global build
   return [follow_edits -detailed -route_args [list -output_drc $build/route.drc.rpt]]
 }
-
-# Check the routed wires against the rules again and write the markers, routing nothing
-proc hook_check_routes {report} {
-  return [detailed_route -check_only -output_drc $report]
-}
