@@ -132,7 +132,7 @@ $(ECO_LANE)/synth.v: $(ECO_LANE)/synth.sig
 	$(call synth,$(ECO_LANE),igr_lane,,rst_core_n,constraints/igr_lane.func.sdc,$(LANE_UNITS),$(LANE)/synth.borders.txt)
 
 # Edit, place and route the revision on the routed and filled lane
-$(ECO_LANE)/final.sig: $(LANE)/final.odb flow/igr_lane/setup.tcl flow/igr_lane/eco.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+$(ECO_LANE)/final.sig: $(LANE)/final.odb flow/igr_lane/setup.tcl flow/igr_lane/eco.tcl $(dir $(LAYOUT_HOOKS))eco_hooks.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(ECO_LANE)/final.odb: $(ECO_LANE)/final.sig

@@ -2,6 +2,10 @@
 
 source flow/igr_lane/setup.tcl
 set ::clock_tree_built 1
+
+# Read the ECO stage's own hooks
+# They sit apart from the shared hook file, so that adding one leaves the base stages' inputs unchanged.
+source [file join [file dirname $::env(LAYOUT_HOOKS)] eco_hooks.tcl]
 open_stage final $sdc_func $repair_corners
 set build $::env(ECO_DIR)
 set_propagated_clock [all_clocks]
