@@ -29,19 +29,19 @@ igr_lane_eco,timed_endpoints,65928
 igr_lane_eco,wire_length_um,519964
 igr_top,bench_codeword_cycles,136
 igr_top,bench_fec_latency_cycles,176
-igr_top,cell_area_um2,7569.95
+igr_top,cell_area_um2,7545.14
 igr_top,core_area_um2,184263
 igr_top,die_area_um2,186332
 igr_top,excepted_endpoints,425
 igr_top,exceptions,18
-igr_top,hold_slack_ns,0.014086
+igr_top,hold_slack_ns,0.003393
 igr_top,max_delays_ns,0.6896
 igr_top,period_ns,0.6896
-igr_top,power_mw,406.967
-igr_top,setup_slack_ns,-0.003231
+igr_top,power_mw,407.018
+igr_top,setup_slack_ns,0.002645
 igr_top,synth_cells,38955
 igr_top,timed_endpoints,45741
-igr_top,wire_length_um,627888
+igr_top,wire_length_um,628566
 igr_top_eco,bench_codeword_cycles,136
 igr_top_eco,bench_fec_latency_cycles,176
 igr_top_eco,cell_area_um2,7800.88
