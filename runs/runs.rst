@@ -285,6 +285,16 @@ Runs
      - 0
      - as r16 ECO lane
      - not recorded
+   * - r19
+     - top
+     - GDS, SIGNOFF PASS
+     - +2.6 ps (sign-off)
+     - 0
+     - +3.4 ps (sign-off)
+     - 348 gcell edges over the adjusted capacity, cleared
+     - 0
+     - 38,955 synthesized, 58,334 placed
+     - 7,545 um2
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
