@@ -227,7 +227,7 @@ define view_check
 	  --expect tests/cases/views_bad/expected.txt
 endef
 
-$(TOP)/views.sig: $(TOP_DEF) $(LANE)/views/igr_lane.lef $(call view_spefs,igr_top) flow/igr_top/setup.tcl flow/igr_top/views.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+$(TOP)/views.sig: $(TOP_DEF) $(LANE)/views/igr_lane.lef $(call view_spefs,igr_top) flow/igr_top/setup.tcl flow/igr_top/views.tcl $(dir $(LAYOUT_HOOKS))view_hooks.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(TOP)/views/igr_top.lef: $(TOP)/views.sig
@@ -236,7 +236,7 @@ $(TOP)/views/igr_top.lef: $(TOP)/views.sig
 $(TOP)/views/check.json: $(TOP)/views/igr_top.lef scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
 	$(call view_check,$(@D),$(TOP_DEF),$(LANE)/views,build/signoff/igr_top)
 
-$(ECO_TOP)/views.sig: $(ECO_TOP_DEF) $(ECO_LANE)/views/igr_lane.lef $(call view_spefs,igr_top_eco) flow/igr_top/setup.tcl flow/igr_top/views.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+$(ECO_TOP)/views.sig: $(ECO_TOP_DEF) $(ECO_LANE)/views/igr_lane.lef $(call view_spefs,igr_top_eco) flow/igr_top/setup.tcl flow/igr_top/views.tcl $(dir $(LAYOUT_HOOKS))view_hooks.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(ECO_TOP)/views/igr_top.lef: $(ECO_TOP)/views.sig

@@ -57,6 +57,15 @@ delay to every arc. The model writer leaves out exceptions with ``-through`` or 
 view carries clock-to-output arcs on ``scan_out``. The block leaves those outputs untimed in the
 functional mode, and your functional constraints should set the same false path.
 
+The top's model is written with each input of a gate timed on its own. By default the model writer
+times a gate whose inputs both follow the port that it characterizes as switching together, which
+is faster than either input alone, while neither the routed top's timing nor sign-off counts that
+on these paths. On the r19 layout ``hout_ready`` reaches the AO332 cell ahead of the ``offer``
+register of the host FIFO reader on two inputs (A1 through an AOI21 and B1 through an inverter),
+and the default view counted that cell about 18% faster than the routed top does. Its hold arc
+then asked 6.25 ps more at SS than the routed top, 4.10 ps at TT and 2.87 ps at FF. The lane's
+views keep the default, because the top's sign-off read them as they are.
+
 The clock-to-output arcs hold delays without on-chip variation, while the setup and hold arcs
 already include the block's 5% derates. Derate the ``igr_top`` instance's cell delays as you do
 every other cell, and don't derate its checks. The reset inputs carry setup arcs against both
@@ -82,24 +91,28 @@ timing graph, so only the interpolation of its tables at the constraints' output
 fF, between the tables' points) can differ. In the bad case, a view of another corner, every timed
 figure is off by 4.8 to 279 ps.
 
-.. list-table:: Largest difference, view against routed top
+.. list-table:: Largest difference, view against routed top, base revision on the r19 layout
    :header-rows: 1
 
-   * - revision
-     - SS
-     - TT
-     - FF
-   * - base
-     - -0.70 ps
-     - -0.55 ps
-     - -0.47 ps
-   * - ECO
-     - -0.70 ps
-     - -0.55 ps
-     - -0.47 ps
+   * - corner
+     - largest difference
+     - port and figure
+     - ``hout_ready`` hold, view and routed
+   * - SS
+     - -0.72 ps
+     - ``trig_out`` hold
+     - -40.22 ps, -40.22 ps
+   * - TT
+     - -0.92 ps
+     - ``trig_out`` setup
+     - -34.40 ps, -34.40 ps
+   * - FF
+     - -0.50 ps
+     - ``trig_out`` setup
+     - -31.67 ps, -31.67 ps
 
-The worst port was ``trig_out`` setup at every corner. The ECO revision shares the base top's
-layout and ports, so its figures are the same.
+These figures come from the base revision's views alone. The ECO revision's views are checked in
+the same way by each ``make handoff``.
 
 Manifest
 ========

@@ -31,6 +31,14 @@ set_propagated_clock [all_clocks]
 # Read sign-off's parasitics after the constraints, so that their port loads are timed
 read_spef $::env(VIEW_SPEF)
 
+# Read the hooks of the views
+# They sit apart from the shared hook file, so that adding one leaves the layout stages' inputs unchanged.
+source [file join [file dirname $::env(LAYOUT_HOOKS)] view_hooks.tcl]
+
+# Time each input of a gate on its own, as the routed top is timed
+# Two inputs of one gate that follow one port would else count as switching together, which asks
+# more hold of hout_ready than the routed top needs.
+tool_step timing_model
 write_timing_model -library_name ${block}_$view_corner $views/${block}_$view_corner.lib
 
 # Write the abstract and the netlist once
