@@ -165,3 +165,11 @@ Not run
 The ECO lane's GDS, the benches, the equivalence proof and scan shift of the new layout, the
 whole sign-off of the ECO lane and any run of the ECO top were not run. The layout was built on 4
 threads only, and whether the router lays the same wires on 8 was not checked.
+
+Rebuild in the main build
+=========================
+
+The ECO stage was built again in the main build on 8 threads, at commit ce1c42d, where its route
+check hook sits in a hook file of its own. Its final DEF came out byte for byte as in the 4-thread
+build above, with the same figures (+4.9 ps setup at SS, +12.5 ps hold at FF, 58 cells added and
+none moved), and ``make eco-arcs`` gave the same 1.10 ps on ``cap_data[46]``.

@@ -20,13 +20,13 @@ igr_lane_eco,core_area_um2,25204.7
 igr_lane_eco,die_area_um2,25895.2
 igr_lane_eco,excepted_endpoints,8
 igr_lane_eco,exceptions,3
-igr_lane_eco,hold_slack_ns,0.011965
+igr_lane_eco,hold_slack_ns,0.011887
 igr_lane_eco,period_ns,0.6896
-igr_lane_eco,power_mw,77.8989
-igr_lane_eco,setup_slack_ns,0.006221
+igr_lane_eco,power_mw,77.8991
+igr_lane_eco,setup_slack_ns,0.008018
 igr_lane_eco,synth_cells,74514
 igr_lane_eco,timed_endpoints,65928
-igr_lane_eco,wire_length_um,519964
+igr_lane_eco,wire_length_um,520056
 igr_top,bench_codeword_cycles,136
 igr_top,bench_fec_latency_cycles,176
 igr_top,cell_area_um2,7545.14
