@@ -22,7 +22,8 @@ Views
      - layout with the kit's cells merged, the top's with its four lanes
      - the GDS that sign-off read
    * - ``igr_top.lef``, ``igr_lane.lef``
-     - abstract with the routed shapes along the edge, opened around each pin
+     - abstract with the routed shapes along the edge, opened 72 nm beside and 120 nm inward of
+       each pin
      - the routed layout
    * - ``igr_top_SS.lib``, ``_TT``, ``_FF`` and the lane's alike
      - timing view in the functional mode, one corner a session
