@@ -295,6 +295,16 @@ Runs
      - 0
      - 38,955 synthesized, 58,334 placed
      - 7,545 um2
+   * - r20
+     - lane and top, ECO revision
+     - GDS, SIGNOFF PASS at both levels
+     - +8.0 ps lane, +2.7 ps top (sign-off)
+     - 0
+     - +11.9 ps lane, +3.4 ps top (sign-off)
+     - as r18 and r19
+     - 0
+     - 74,514 and 38,955 synthesized, 84,454 lane cells placed
+     - 13,341 um2 lane, 7,545 um2 top
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
