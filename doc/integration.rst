@@ -56,7 +56,7 @@ you balance the PHY's tree against. Every port budget counts from the mean arriv
 at the block's registers, so the PHY's launching registers and the other instance's registers
 must be clocked at that mean arrival. Budget the full 650 ps, because a later layout may use it.
 
-.. list-table:: Clock arrival measured in run r16 (sign-off parasitics)
+.. list-table:: Clock arrival measured in run r19 (sign-off parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -65,11 +65,11 @@ must be clocked at that mean arrival. Budget the full 650 ps, because a later la
      - FF
      - limit
    * - ``clk_core``, corner pin to any flop
-     - 553 to 609 ps
+     - 556 to 609 ps
      - 330 to 405 ps
      - 650 ps
    * - ``clk_core``, skew across the block
-     - 56 ps
+     - 53 ps
      - 75 ps
      - 120 ps
    * - ``clk_core``, skew inside a partition
@@ -78,7 +78,7 @@ must be clocked at that mean arrival. Budget the full 650 ps, because a later la
      - 60 ps
 
 ``clk_host`` (833.3 ps) enters at the north centre and serves only the host logic there. Its
-tree reached the host flops in 100 to 112 ps at SS on sign-off's parasitics in run r16. The two
+tree reached the host flops in 102 to 112 ps at SS on sign-off's parasitics in run r19. The two
 clocks are asynchronous to each other. In scan shift both run at 10 ns.
 
 Port budgets
@@ -183,14 +183,14 @@ from a bump array over the whole block.
      - 0.87% (6.11 mV), run r16
    * - top, with the lanes' power
      - 2%
-     - 1.61% (11.3 mV), run r16
-     - 1.81% (12.6 mV), run r16
+     - 1.61% (11.3 mV), run r19
+     - 1.81% (12.6 mV), run r19
    * - sum
      - 3%
      - 2.47%
      - 2.68%
 
-The whole instance draws 407 mW in the top's sustained workload (run r16, an estimate), of which
+The whole instance draws 407 mW in the top's sustained workload (run r19, an estimate), of which
 each lane draws 77.9 mW.
 
 Resets
@@ -300,13 +300,13 @@ differ only inside the lanes.
      - RW, reset 15, which leaves the marking off
    * - lane layout
      - run r16
-     - base layout with 58 cells added and 15 moved, run r16
+     - base layout with 58 cells added and none moved, run r18
    * - lane sign-off
      - SIGNOFF PASS, run r16
-     - SIGNOFF PASS, run r16
+     - SIGNOFF PASS, run r20
    * - top sign-off
-     - SIGNOFF FAIL on slack, clocks and routing, run r16, slack met in run r17
-     - slack alone on the r16 layout, run r16
+     - SIGNOFF PASS, run r19
+     - SIGNOFF PASS, run r20
 
 Software written for either revision runs on both, because the threshold resets to 15.
 
@@ -325,27 +325,19 @@ open. A miss is a target that the design does not meet yet.
      - kind
      - what is open
      - what stands in
-   * - ``igr_top:routing:rules/Metal_Spacing/M5`` and its ECO twin
-     - miss
-     - 16 spacing faults on M5 where top nets pass the lane abstract's obstruction beside three
-       lane pins at the lanes' north edges (runs r16 and r17)
-     - sign-off's DRC of the merged GDS passes, on a sample of windows
-   * - ``igr_top_route_router_markers``, ``igr_top_final_router_markers``
-     - miss
-     - the router's markers at the same 16 places
-     - as above
    * - ``eco-arcs``
      - miss
-     - the ECO lane's ``cap_data`` clock-to-output arcs move by up to 2.74 ps at SS against the base
-       lane's views
+     - the ECO lane's ``cap_data[46]`` clock-to-output arcs move by up to 1.10 ps at SS against
+       the base lane's views, where the project allows 1 ps for arcs that the ECO does not touch
+       (run r18)
      - the ECO top is timed with the ECO lane's own views
-   * - ``eco/igr_lane_final_setup``, ``igr_top_route_setup``, ``igr_top_final_setup``
+   * - ``flat_timing_FF_func_hold``, ``flat_timing_FF_shift_hold``
      - miss
-     - the flow's own final figures of the ECO lane (-4.7 ps) and of the top (-0.1 ps), where
-       sign-off reads +6.2 ps and +3.4 ps
-     - sign-off's slack items
+     - flat timing reads -0.2 ps of hold at FF on ``trig_in``, because its budget's reference
+       register is taken over the lanes' registers too (run r19)
+     - sign-off's slack item, +3.4 ps on the same path
 
-The ECO revision's lane is signed off (run r16). Its top has had one partial run, on the layout
-of r16, so use the revision's top views with that in mind.
+Both revisions are signed off (lane r16, top r19, ECO lane and ECO top r20), and the hand-off
+views of both match their routed tops within 2 ps at every port.
 
 No chip-level timing of the trigger link or of the PHY boundary has been run with these views.
