@@ -74,8 +74,8 @@ clocks. The block itself bounds them without the clock's latency, so give them y
 timing.
 
 The port budgets in the SDC files count from the mean clock arrival at the block's registers, with
-a helper that the sign-off command installs (``/opt/signoff/sdc.tcl``). Read those files where that
-helper is present, or use the Liberty views, whose arcs count from the clock pin.
+a Tcl file that the sign-off command installs (``/opt/signoff/sdc.tcl``). Read those files where
+that Tcl file is present, or use the Liberty views, whose arcs count from the clock pin.
 
 Port timing check
 =================
