@@ -72,11 +72,21 @@ with no open check. The lane's views were left as written, with the default; at 
 each input alone, which is the safe side for the top. No check compares the lane's views with the
 routed lane, so this rests on that one comparison.
 
+Release bars
+============
+
+The base lane was also run with the release bars, at commit 9c363d9 in the same build
+(``signoff run signoff/igr_lane.toml --release -j 14 --out build/signoff_release/igr_lane``, 21
+minutes), where an open item fails and the main figures must lie within 2% of runs/signoff.csv::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS igr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 =======
 
 ``make signoff`` and ``make handoff`` from a clean checkout of one commit, and ``signoff run
---release`` on the four configurations, were not run here. CI rebuilt the lane, the top and the
+--release`` on the top and on both ECO configurations, were not run here. CI rebuilt the lane, the top and the
 ECO lane from a clean clone of commit aec8fc5 on 4 threads (39 of 39 steps in 1,183 s), with
 final DEFs byte for byte those that these runs judged, but it runs no whole sign-off.
 
