@@ -353,34 +353,40 @@ early-top: $(TOP)/place.odb
 clean:
 	rm -rf $(LANE) $(TOP)
 
-# Sign-off of every level, then the project's own checks
-# Each step runs even when an earlier one fails, and the target fails at the end if any did.
-# The revision's benches and checks are steps as well, so a listed miss among them, such as eco-arcs,
-# cannot stop the sign-off runs before they start.
-SIGNOFF_STEPS = \
-  "$(SIGNOFF) run signoff/igr_lane.toml --record" \
-  "$(SIGNOFF) run signoff/igr_top.toml --record" \
-  "$(MAKE) --no-print-directory check-floorplan" \
-  "$(PYTHON) scripts/check_stage.py --block igr_lane --stage final" \
-  "$(PYTHON) scripts/check_stage.py --block igr_top --stage final" \
-  "$(MAKE) --no-print-directory scan-shift" \
-  "$(MAKE) --no-print-directory four-state" \
-  "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory clock-tree" \
-  "$(MAKE) --no-print-directory equiv" \
-  "$(SIGNOFF) run signoff/igr_lane_eco.toml --record" \
-  "$(SIGNOFF) run signoff/igr_top_eco.toml --record" \
-  "$(MAKE) --no-print-directory eco-bench" \
-  "$(MAKE) --no-print-directory eco-top-bench" \
-  "$(MAKE) --no-print-directory check-eco" \
-  "$(MAKE) --no-print-directory eco-arcs" \
-  "$(MAKE) --no-print-directory scan-shift-eco" \
-  "$(MAKE) --no-print-directory equiv-eco"
+# Sign-off of every level, with the project's own checks beside it
+# The four sign-off runs go one at a time, the two tops first, since they take longest and make handoff
+# reads their parasitics. The project's checks run in a second chain at the same time, each into its own
+# log under build/signoff_steps/; flat-timing and clock-tree read the parasitics of the igr_top and
+# igr_lane runs, so they start once both are done. Every step runs even when an earlier one fails (a
+# listed miss such as eco-arcs must not stop the runs), and the target fails at the end if any did.
+# make signoff SIGNOFF_FLAGS=--release applies the release bars and compares the figures with
+# runs/signoff.csv in place of recording them.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES ?= 11
+SIGNOFF_RUNS := igr_top igr_top_eco igr_lane igr_lane_eco
+SIGNOFF_CHECKS := check-floorplan check-stage scan-shift four-state equiv \
+  eco-bench eco-top-bench check-eco eco-arcs scan-shift-eco equiv-eco
+SIGNOFF_LATE_CHECKS := flat-timing clock-tree
+SIGNOFF_LATE_AFTER := igr_lane
+STEPS := build/signoff_steps
 
-.PHONY: signoff
+.PHONY: signoff check-stage
+check-stage: $(LANE)/final.odb $(TOP)/final.odb
+	$(PYTHON) scripts/check_stage.py --block igr_lane --stage final
+	$(PYTHON) scripts/check_stage.py --block igr_top --stage final
+
 signoff: final views pictures eco-layout
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if eval "$$step"; then echo "--- passed"; else echo "--- FAILED"; failed=$$((failed + 1)); fi; \
+	@set -o pipefail; rm -rf $(STEPS); mkdir -p $(STEPS); : > $(STEPS)/failed; \
+	check() { for t in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$t > $(STEPS)/$$t.log 2>&1; then echo "--- $$t passed"; \
+	    else echo "--- $$t FAILED (log $(STEPS)/$$t.log)"; echo $$t >> $(STEPS)/failed; fi; done; }; \
+	check $(SIGNOFF_CHECKS) > $(STEPS)/checks.out & checks=$$!; late=; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "=== $(SIGNOFF) run signoff/$$run.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
+	  if $(SIGNOFF) run signoff/$$run.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(STEPS)/$$run.log; \
+	  then echo "--- $$run passed"; else echo "--- $$run FAILED"; echo $$run >> $(STEPS)/failed; fi; \
+	  if [ $$run = $(SIGNOFF_LATE_AFTER) ]; then check $(SIGNOFF_LATE_CHECKS) > $(STEPS)/late.out & late=$$!; fi; \
 	done; \
-	echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
+	wait $$checks $$late; echo "=== project checks"; cat $(STEPS)/checks.out $(STEPS)/late.out 2>/dev/null; \
+	failed=$$(wc -l < $(STEPS)/failed); \
+	echo "sign-off steps failed: $$failed $$(tr '\n' ' ' < $(STEPS)/failed)"; [ $$failed -eq 0 ]
