@@ -27,18 +27,57 @@ foreach lane $lanes {
 report_parasitic_annotation
 
 # Read the top's constraints for the mode
-# With the trees built, the port budgets count from the flat mean arrival, as at sign-off.
+# The port budgets count from a reference register that at_mean_arrival picks as the one nearest the
+# mean clock arrival. Sign-off's session of the top picks it among the top's own registers, the lanes
+# being timing views there; evaluated here, it would pick among the lanes' 63,000 registers too, a
+# reference 3.6 ps earlier at FF in r19, and the flat session would then time other budgets than
+# those signed off. So with STA_REFERENCE naming a sign-off run's timing folder, each call is replaced
+# by the register that the run's effective constraints of this mode and corner name for that clock.
+# STA_REFERENCE=flat keeps the call, for the placed databases, which no sign-off run has timed.
 set propagated [expr {$::env(STA_CLOCKS) eq "propagated"}]
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/igr_top.$mode.sdc
+set reference $::env(STA_REFERENCE)
+set run $::env(STA_RUN)
+if {$reference eq "flat"} {
+  read_sdc constraints/igr_top.$mode.sdc
+} else {
+  set effective $reference/$mode/$corner/effective.sdc
+  if {![file exists $effective]} {
+    error "flat session: $effective is missing, so the sign-off reference registers are unknown"
+  }
+  set source [open $effective]
+  set effective_text [read $source]
+  close $source
+  set source [open constraints/igr_top.$mode.sdc]
+  set sdc_text [read $source]
+  close $source
+  foreach clock {clk_core clk_host} {
+    set pattern "-clock \\\[get_clocks \\{$clock\\}\\\] -m(?:ax|in) -add_delay -reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]"
+    set pins [lsort -unique [lmap {all pin} [regexp -all -inline -- $pattern $effective_text] {set pin}]]
+    if {[llength $pins] != 1} {
+      error "flat session: $effective names [llength $pins] reference registers of $clock, not one"
+    }
+    set call "\[at_mean_arrival $clock\]"
+    set count [regsub -all -- [string map {[ \\[ ] \\]} $call] $sdc_text \
+      "\[list -clock $clock -reference_pin \[get_pins {[lindex $pins 0]}\]\]" sdc_text]
+    if {$count != 1} {
+      error "flat session: constraints/igr_top.$mode.sdc calls at_mean_arrival $clock $count times, not once"
+    }
+    puts "flat session: $clock budgets count from [lindex $pins 0], as in $effective"
+  }
+  set derived $run/igr_top.$mode.sdc
+  set sink [open $derived w]
+  puts -nonewline $sink $sdc_text
+  close $sink
+  read_sdc $derived
+}
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
 # Write the figures
-set run $::env(STA_RUN)
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]

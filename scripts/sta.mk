@@ -34,18 +34,23 @@ STA_TOP_OUT  ?= build/signoff/igr_top
 STA_LANE_OUT ?= build/signoff/igr_lane
 STA_RUN      ?= build/sta_flat/signoff
 STA_CLOCKS   := propagated
+# The top run's effective constraints, which name the reference register of each clock's budgets
+STA_REFERENCE ?= $(STA_TOP_OUT)/timing
 else ifeq ($(STA_SOURCE),placed)
 STA_TOP_OUT  ?= $(STA_PARASITICS)/$(STA_TOP_STAGE)/igr_top
 STA_LANE_OUT ?= $(STA_PARASITICS)/$(STA_LANE_STAGE)/igr_lane
 STA_RUN      ?= build/sta_flat/top_$(STA_TOP_STAGE)_lane_$(STA_LANE_STAGE)
 STA_CLOCKS   := $(if $(filter floorplan place,$(STA_TOP_STAGE) $(STA_LANE_STAGE)),ideal,propagated)
+STA_REFERENCE := flat
 else
 $(error STA_SOURCE is signoff or placed, not $(STA_SOURCE))
 endif
 
 # Inputs, scripts and sessions
 sta_inputs := $(foreach out,$(STA_TOP_OUT) $(STA_LANE_OUT),\
-  $(out)/layout/final.v $(foreach corner,$(STA_CORNERS),$(out)/parasitics/$(corner).spef))
+  $(out)/layout/final.v $(foreach corner,$(STA_CORNERS),$(out)/parasitics/$(corner).spef)) \
+  $(if $(filter-out flat,$(STA_REFERENCE)),$(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS),\
+  $(STA_REFERENCE)/$(mode)/$(corner)/effective.sdc)))
 sta_scripts := scripts/flat_timing.tcl scripts/clock_tree.tcl flow/lib.tcl \
   $(foreach mode,$(STA_MODES),constraints/igr_top.$(mode).sdc)
 sta_sessions := $(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_MODES),$(STA_RUN)/$(corner).$(mode)))
@@ -107,5 +112,5 @@ $(STA_RUN)/%/figures.tsv: $(STA_RUN)/inputs.sig
 	@echo "flat session $(subst ., ,$*): $(STA_TOP_OUT) with four lanes of $(STA_LANE_OUT)"
 	@STA_CORNER=$(word 1,$(subst ., ,$*)) STA_MODE=$(word 2,$(subst ., ,$*)) STA_RUN=$(@D) \
 	  STA_TOP_OUT=$(STA_TOP_OUT) STA_LANE_OUT=$(STA_LANE_OUT) STA_CLOCKS=$(STA_CLOCKS) \
-	  $(call layout,scripts/flat_timing.tcl,$(@D)/session.log)
-	@grep -h "^flat timing\|^clock " $(@D)/session.log
+	  STA_REFERENCE=$(STA_REFERENCE) $(call layout,scripts/flat_timing.tcl,$(@D)/session.log)
+	@grep -h "^flat timing\|^clock \|^flat session: clk" $(@D)/session.log
