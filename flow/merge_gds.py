@@ -61,7 +61,10 @@ def main():
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
             layout.delete_cell_rec(index)
-    layout.write(args.out)
+    # Write without the dates of writing, so that a rebuild gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: top cell {top.name}, {len(list(top.each_child_cell()))} child cells")
     return 0
 
