@@ -354,20 +354,22 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 # Sign-off of every level, with the project's own checks beside it
-# The four sign-off runs go one at a time, the two tops first, since they take longest and make handoff
-# reads their parasitics. The project's checks run in a second chain at the same time, each into its own
-# log under build/signoff_steps/; flat-timing and clock-tree read the parasitics of the igr_top and
-# igr_lane runs, so they start once both are done. Every step runs even when an earlier one fails (a
+# The four sign-off runs go one at a time, each level after the block that it places: the top's run
+# takes the lane's power from the lane's run and asks that a run of the lane's own judged the GDS
+# that it places (its levels check), so igr_top runs after igr_lane and igr_top_eco after
+# igr_lane_eco. The project's checks run in a second chain at the same time, each into its own log
+# under build/signoff_steps/; flat-timing and clock-tree read the parasitics of the igr_lane and
+# igr_top runs, so they start once both are done. Every step runs even when an earlier one fails (a
 # listed miss such as eco-arcs must not stop the runs), and the target fails at the end if any did.
 # make signoff SIGNOFF_FLAGS=--release applies the release bars and compares the figures with
 # runs/signoff.csv in place of recording them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 11
-SIGNOFF_RUNS := igr_top igr_top_eco igr_lane igr_lane_eco
+SIGNOFF_RUNS := igr_lane igr_top igr_lane_eco igr_top_eco
 SIGNOFF_CHECKS := check-floorplan check-stage scan-shift four-state equiv \
   eco-bench eco-top-bench check-eco eco-arcs scan-shift-eco equiv-eco
 SIGNOFF_LATE_CHECKS := flat-timing clock-tree
-SIGNOFF_LATE_AFTER := igr_lane
+SIGNOFF_LATE_AFTER := igr_top
 STEPS := build/signoff_steps
 
 .PHONY: signoff check-stage

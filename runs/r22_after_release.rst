@@ -1,0 +1,79 @@
+=====================================================================
+r22: after release 1.0, flat timing against sign-off's budgets
+=====================================================================
+
+Three changes after commit 8c913aa (the first attempt of run r21), none of which touches a layout stage: the flat
+timing check now applies the budgets that sign-off applied, GDS files are written without dates,
+and the sign-off command's DRC deck ran on a second draw of windows of both levels.
+
+Flat timing against sign-off's reference registers
+==================================================
+
+The top's port budgets count from ``at_mean_arrival``: the register nearest the mean clock arrival
+of the session that evaluates it. Sign-off's session of the top holds the top's 10,699 registers,
+the lanes being timing views there. The flat session holds the lanes' registers as well (73,170 in
+all) and so picked a reference 3.6 ps earlier at FF (344.9 ps against 348.5 ps), which is why it
+read -0.2 ps of hold on ``trig_in`` where sign-off read +3.4 ps (r19). That timed other budgets
+than those signed off, not other paths.
+
+The flat session (commit 7d59a60) now replaces each ``at_mean_arrival`` call of the top's
+constraints by the register that the sign-off run's effective constraints of the same mode and
+corner name for that clock (``timing/MODE/CORNER/effective.sdc`` of the top's run), and stops
+where they name none or several. Those files are inputs of the flat sessions' stamp, so a new
+sign-off run reruns them. ``STA_SOURCE=placed`` keeps the call, since no sign-off run has timed
+a placed database.
+
+On the layouts of r16 and r19 (main build, the same files that r21 judged), ``make flat-timing``::
+
+    flat session: clk_core budgets count from u_record.u_merge.buf_data[3][2][108]$_DFFE_PP_/CLK, as in build/signoff/igr_top/timing/func/FF/effective.sdc
+    corner mode   clocks      setup WNS     setup TNS   hold WNS    hold TNS
+    SS     func   propagated        1.7           0.0       26.0         0.0
+    SS     shift  propagated      317.4           0.0       26.0         0.0
+    FF     func   propagated      153.2           0.0        3.4         0.0
+    FF     shift  propagated      474.3           0.0        3.4         0.0
+    flat timing PASS
+
+Flat hold at FF on ``trig_in`` is now +3.4 ps, sign-off's figure, and the two pending rows
+``flat_timing_FF_func_hold`` and ``flat_timing_FF_shift_hold`` are gone. Flat setup at SS is
++1.7 ps on ``rx_data[72]`` into lane 1, where sign-off reads +2.6 ps on ``rx_data[69]`` through
+the lane's timing views: both pass. The flat worst lies 0.9 ps below sign-off's, on a
+neighbouring bit of the same lane; the two were not compared pin by pin, so how much of that the
+lane's views leave out is not measured. (Before, with the
+flat reference, flat setup read +11.8 ps.) ``make clock-tree`` on the same sessions passes with
+the figures of r19.
+
+The check was seen to fail twice: with ``STA_REFERENCE`` naming a folder without the effective
+constraints (``FAIL: the flat sessions lack inputs``), and with the ``clk_host`` delays removed
+from a copy of them (``names 0 reference registers of clk_host, not one``).
+
+GDS without dates
+=================
+
+Two builds of one commit wrote GDS files that differed only in the dates of their library and
+structure records (1,864 bytes of the lane's): the clean clone of r21 and the main build give
+other checksums for all four GDS files, and the same checksum once those dates are masked.
+``flow/merge_gds.py`` now writes no dates (commit 3bbaa52). Two merges of the lane then give one
+checksum, equal to the masked checksum of the earlier file. The layouts are unchanged; the GDS
+files of the main build are rewritten at the next ``make``, so a sign-off run of this commit reads
+them with new checksums and ``make handoff`` needs that run, as after any rebuild.
+
+Second draw of DRC windows
+==========================
+
+Sign-off's DRC deck runs on a sample of windows; ``--seed`` draws others. On the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - result
+   * - lane
+     - ``signoff run signoff/igr_lane.toml --only drc --seed 2 -j 3``
+     - PASS, 58 of 289 windows, 20.6 minutes
+   * - top
+     - ``signoff run signoff/igr_top.toml --only drc --seed 2 -j 3``
+     - PASS, 378 of 1,890 windows, 113 minutes (beside the r21 top run)
+
+These are partial runs (SIGNOFF PARTIAL) and sign nothing off. Whether the second draw repeats
+windows of the first is not reported by the command and was not measured.
