@@ -1,10 +1,10 @@
-# Port timing of the routed top or of its Liberty view
+# Port timing of a routed block or of its Liberty view
 
 set platform $::env(PLATFORM_DIR)
 set views $::env(VIEW_DIR)
 set view_corner $::env(VIEW_CORNER)
 set view_source $::env(VIEW_SOURCE)
-set block igr_top
+set block [expr {[info exists ::env(VIEW_BLOCK)] ? $::env(VIEW_BLOCK) : "igr_top"}]
 
 # Copy the constraints that the view was written with, for timing against the clock edge
 # A view has no register clock pin for port delays to count from, so the tree counts as unbuilt.
@@ -14,22 +14,33 @@ set source [open $views/$block.$view_corner.sdc]
 set lines [split [read $source] "\n"]
 close $source
 set lines [lsearch -all -inline -not -regexp $lines {get_pins|set_max_delay -ignore_clock_latency}]
+
+# Drop the lane's SRAM derates from the view's session
+# The SRAMs are inside the view's arcs there, and the lane names them without -quiet.
+if {$block eq "igr_lane" && $view_source eq "view"} {
+  set lines [lsearch -all -inline -not -regexp $lines {get_lib_cells \*/fake}]
+}
 set check_sdc $views/check_$view_source.$view_corner.sdc
 set copy [open $check_sdc w]
 puts $copy [join $lines "\n"]
 
-# Time the reset inputs against both clocks, as the view's arcs do
-puts $copy "foreach clock {clk_core clk_host} { set_input_delay 0 -clock \$clock -add_delay \[get_ports {rst_core_n rst_host_n}\] }"
+# Time the top's reset inputs against both clocks, as the view's arcs do
+# The lane's constraints already give its reset input a delay against its one clock.
+if {$block eq "igr_top"} {
+  puts $copy "foreach clock {clk_core clk_host} { set_input_delay 0 -clock \$clock -add_delay \[get_ports {rst_core_n rst_host_n}\] }"
+}
 close $copy
 set ::clock_tree_built 0
 
 if {$view_source eq "routed"} {
-  # Read the routed top with its lanes and sign-off's parasitics
-  source flow/igr_top/setup.tcl
+  # Read the routed block, the top with its lanes, and sign-off's parasitics
+  source flow/$block/setup.tcl
   set block_views {}
   load_libraries $view_corner
-  read_lef $::env(VIEW_LANE)/igr_lane.lef
-  read_liberty $::env(VIEW_LANE)/igr_lane_$view_corner.lib
+  if {$block eq "igr_top"} {
+    read_lef $::env(VIEW_LANE)/igr_lane.lef
+    read_liberty $::env(VIEW_LANE)/igr_lane_$view_corner.lib
+  }
   read_def $::env(VIEW_DEF)
   read_sdc $check_sdc
   set_propagated_clock [all_clocks]
