@@ -198,6 +198,8 @@ VIEW_TOLERANCE_PS := 2
 signoff_def = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/$(1).toml", "rb"))["files"]["def"])')
 TOP_DEF := $(call signoff_def,igr_top)
 ECO_TOP_DEF := $(call signoff_def,igr_top_eco)
+LANE_DEF := $(call signoff_def,igr_lane)
+ECO_LANE_DEF := $(call signoff_def,igr_lane_eco)
 view_spefs = $(foreach corner,$(VIEW_CORNERS),build/signoff/$(1)/parasitics/$(corner).spef)
 
 # Stop with the reason where a sign-off run's parasitics are missing
@@ -227,6 +229,26 @@ define view_check
 	  --expect tests/cases/views_bad/expected.txt
 endef
 
+# lane_view_check DIR DEF RUN: time the ports of the routed lane and of each view, fail where a view is optimistic, and see a bad case fail
+# A view that asks more of a port than the routed lane is safe for the top, which times the lanes
+# through these views, so that side is listed and passes.
+define lane_view_check
+	for corner in $(VIEW_CORNERS); do for source in routed view; do \
+	  export VIEW_BLOCK=igr_lane VIEW_SOURCE=$$source VIEW_CORNER=$$corner VIEW_DIR=$(1) VIEW_DEF=$(2) VIEW_SPEF=$(3)/parasitics/$$corner.spef; \
+	  echo "port timing of the $$source lane at $$corner"; \
+	  $(call layout,scripts/view_timing.tcl,$(1)/$$source.$$corner.log); \
+	done; done
+	$(PYTHON) scripts/check_views.py --dir $(1) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE_PS) --optimistic-only --json $@
+	$(PYTHON) scripts/check_views.py --dir tests/cases/lane_views_bad --corners SS --tolerance $(VIEW_TOLERANCE_PS) \
+	  --optimistic-only --expect tests/cases/lane_views_bad/expected.txt
+endef
+
+$(LANE)/views/check.json: $(LANE)/views/igr_lane.lef $(LANE_DEF) $(call view_spefs,igr_lane) scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
+	$(call lane_view_check,$(@D),$(LANE_DEF),build/signoff/igr_lane)
+
+$(ECO_LANE)/views/check.json: $(ECO_LANE)/views/igr_lane.lef $(ECO_LANE_DEF) $(call view_spefs,igr_lane_eco) scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
+	$(call lane_view_check,$(@D),$(ECO_LANE_DEF),build/signoff/igr_lane_eco)
+
 $(TOP)/views.sig: $(TOP_DEF) $(LANE)/views/igr_lane.lef $(call view_spefs,igr_top) flow/igr_top/setup.tcl flow/igr_top/views.tcl $(dir $(LAYOUT_HOOKS))view_hooks.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
@@ -246,10 +268,10 @@ $(ECO_TOP)/views/check.json: $(ECO_TOP)/views/igr_top.lef scripts/view_timing.tc
 	$(call view_check,$(@D),$(ECO_TOP_DEF),$(ECO_LANE)/views,build/signoff/igr_top_eco)
 
 # Gather each revision's views, held to the checksums that sign-off read, and write the manifest
-$(HANDOFF)/base/manifest.json: $(TOP)/views/check.json $(LANE)/final.gds $(TOP)/final.gds scripts/handoff.py FORCE
+$(HANDOFF)/base/manifest.json: $(TOP)/views/check.json $(LANE)/views/check.json $(LANE)/final.gds $(TOP)/final.gds scripts/handoff.py FORCE
 	$(PYTHON) scripts/handoff.py --revision base --lane igr_lane --top igr_top --top-views $(TOP)/views --out $(@D)
 
-$(HANDOFF)/eco/manifest.json: $(ECO_TOP)/views/check.json $(ECO_LANE)/final.gds $(ECO_TOP)/final.gds scripts/handoff.py FORCE
+$(HANDOFF)/eco/manifest.json: $(ECO_TOP)/views/check.json $(ECO_LANE)/views/check.json $(ECO_LANE)/final.gds $(ECO_TOP)/final.gds scripts/handoff.py FORCE
 	$(PYTHON) scripts/handoff.py --revision eco --lane igr_lane_eco --top igr_top_eco --top-views $(ECO_TOP)/views --out $(@D)
 
 # See the gathering fail on a bad case: a changed lane view, files missing and a bench figure left out
