@@ -116,7 +116,7 @@ def main():
                       "sha256": digest(target), "source": source, "made_by": run})
         print(f"  {name}: {files[-1]['size']} bytes from {source}")
 
-    # Gather the sign-off runs, the bench figures of their sustained runs and the view check
+    # Gather the sign-off runs, the bench figures of their sustained runs and both view checks
     runs = {}
     for level, config, folder, path, report in ((
             "igr_lane", options.lane, lane_folder, lane_report_path, lane_report),
@@ -140,20 +140,23 @@ def main():
         }
         print(f"  {level}: sign-off {report['verdict']} in {folder}, FEC latency "
               f"{figures.get('bench_fec_latency_cycles')} cycles, codeword every {figures.get('bench_codeword_cycles')}")
-    check_path = f"{options.top_views}/check.json"
-    if os.path.exists(check_path):
-        with open(check_path) as source:
-            check = json.load(source)
-    else:
-        faults.append(f"{check_path} is missing")
-        check = None
+    checks = {}
+    for level, folder in (("igr_top", options.top_views), ("igr_lane", lane_views)):
+        check_path = f"{folder}/check.json"
+        if os.path.exists(check_path):
+            with open(check_path) as source:
+                checks[level] = json.load(source)
+        else:
+            faults.append(f"{check_path} is missing")
+            checks[level] = None
 
     manifest = {
         "revision": options.revision,
         "commit": commit(),
         "written": time.strftime("%Y-%m-%dT%H:%M:%SZ", time.gmtime()),
         "signoff": runs,
-        "view_check": check,
+        "view_check": checks["igr_top"],
+        "lane_view_check": checks["igr_lane"],
         "files": files,
     }
     with open(f"{options.out}/manifest.json", "w") as out:
