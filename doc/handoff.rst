@@ -115,13 +115,53 @@ figure is off by 4.8 to 279 ps.
 These figures come from the base revision's views alone. The ECO revision's views are checked in
 the same way by each ``make handoff``.
 
+The lane's views are checked against the routed lane in the same way, with the lane's final DEF,
+its own libraries and the parasitics of its sign-off run. That check fails only where a view is
+optimistic, that is where its port slack exceeds the routed lane's by more than 2 ps, where a port
+is untimed in the view or where one is missing. A view that asks more than the routed lane is safe
+for the top, so those figures are listed and pass. The script is seen to fail on
+``tests/cases/lane_views_bad``, where two figures are optimistic beside demanding ones that pass.
+
+On the r16 lane layout the check fails at every corner. Each figure is the view's slack minus the
+routed lane's at one port, so a positive figure is optimistic.
+
+.. list-table:: Lane views against the routed lane with sign-off's parasitics, r16 layout
+   :header-rows: 1
+
+   * - corner
+     - port figures
+     - largest optimistic
+     - largest demanding
+     - optimistic over 2 ps
+   * - SS
+     - 920
+     - +6.64 ps, ``ring_out_data[30]`` hold
+     - -8.25 ps, ``ring_out_data[30]`` setup
+     - 288
+   * - TT
+     - 920
+     - +4.59 ps, ``ring_out_data[30]`` hold
+     - -5.42 ps, ``ring_out_data[30]`` setup
+     - 173
+   * - FF
+     - 920
+     - +3.05 ps, ``ring_out_data[30]`` hold
+     - -3.56 ps, ``ring_out_data[30]`` setup
+     - 59
+
+Most of the optimistic figures are the hold of the lane's outputs. The lane's views are written
+from the flow's own extraction. In a session run by hand with that extraction in place of sign-off's
+parasitics, every view matches the routed lane within 0.62 ps. The differences therefore come from
+the two extractions, which place the lane's clock-to-output later in the views than sign-off's
+parasitics do.
+
 Manifest
 ========
 
 ``manifest.json`` gives each file's name, size and SHA-256, its source and the run that made it,
 the commit (``git rev-parse HEAD`` and whether the tree was clean), the sign-off run of each level
 (folder, verdict, the time its report was written and the report's checksum) and the port timing
-check. It also gives the FEC latency and codeword cycles of each sign-off run's bench, measured in
+checks of the top and the lane. It also gives the FEC latency and codeword cycles of each sign-off run's bench, measured in
 the sustained workload run among others.
 
 .. list-table:: Sign-off runs and bench figures in the last ``make handoff``
