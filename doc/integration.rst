@@ -331,11 +331,20 @@ open. A miss is a target that the design does not meet yet.
        the base lane's views, where the project allows 1 ps for arcs that the ECO does not touch
        (run r18)
      - the ECO top is timed with the ECO lane's own views
-   * - ``flat_timing_FF_func_hold``, ``flat_timing_FF_shift_hold``
+   * - ``lane-views``
      - miss
-     - flat timing reads -0.2 ps of hold at FF on ``trig_in``, because its budget's reference
-       register is taken over the lanes' registers too (run r19)
-     - sign-off's slack item, +3.4 ps on the same path
+     - the lane's timing views, written from the flow's extraction, give up to 3.05 ps more hold
+       slack at FF than the routed lane on sign-off's parasitics (6.64 ps at SS), mostly on the
+       ``cap_data`` and ``ring_out_data`` outputs, and up to 3.07 ps more setup slack at SS on
+       ``ring_out_data[44]`` and the ``ring_in_data`` inputs (run r22)
+     - flat timing of the block with the lanes as netlists on sign-off's parasitics passes
+       (+1.7 ps setup at SS, +3.4 ps hold at FF); the top's own views are held to the routed top
+       within 2 ps
+
+Flat timing of the whole block (the top with the four lanes as netlists, on sign-off's
+parasitics) passes at SS and FF in both modes since run r22: +1.7 ps of setup at SS on
+``rx_data[72]`` into lane 1 and +3.4 ps of hold at FF on ``trig_in``, with the port budgets
+counted from the reference registers that sign-off's run of the top chose.
 
 Both revisions are signed off (lane r16, top r19, ECO lane and ECO top r20), and the hand-off
 views of both match their routed tops within 2 ps at every port.

@@ -2,9 +2,10 @@
 r22: after release 1.0, flat timing against sign-off's budgets
 =====================================================================
 
-Three changes after commit 8c913aa (the first attempt of run r21), none of which touches a layout stage: the flat
-timing check now applies the budgets that sign-off applied, GDS files are written without dates,
-and the sign-off command's DRC deck ran on a second draw of windows of both levels.
+Four changes after commit 8c913aa (the first attempt of run r21), none of which touches a layout
+stage: the flat timing check now applies the budgets that sign-off applied, GDS files are written
+without dates, the lane's timing views are checked against the routed lane, and the sign-off
+command's DRC deck ran on a second draw of windows of both levels.
 
 Flat timing against sign-off's reference registers
 ==================================================
@@ -56,6 +57,63 @@ other checksums for all four GDS files, and the same checksum once those dates a
 checksum, equal to the masked checksum of the earlier file. The layouts are unchanged; the GDS
 files of the main build are rewritten at the next ``make``, so a sign-off run of this commit reads
 them with new checksums and ``make handoff`` needs that run, as after any rebuild.
+
+The lane's timing views against the routed lane
+===============================================
+
+The top's hand-off views have been held to the routed top since r20; the lane's views, which the
+top's flow and sign-off read in place of the four lanes, had no such check. ``make
+build/igr_lane/views/check.json`` (commit 22120b2) now times every lane port through the Liberty
+view alone and through the routed lane with sign-off's parasitics of the r16 run, at SS, TT and FF,
+and fails where the view gives more than 2 ps more slack than the routed lane. A view that asks
+more is listed and passes, since that errs on the safe side for the top. ``make handoff`` depends
+on it. The check fails on the r16 lane at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port figures
+     - most optimistic
+     - most demanding
+     - optimistic over 2 ps
+   * - SS
+     - 920
+     - +6.64 ps, ``ring_out_data[30]`` hold
+     - -8.25 ps, ``ring_out_data[30]`` setup
+     - 288
+   * - TT
+     - 920
+     - +4.59 ps, ``ring_out_data[30]`` hold
+     - -5.42 ps, ``ring_out_data[30]`` setup
+     - 173
+   * - FF
+     - 920
+     - +3.05 ps, ``ring_out_data[30]`` hold
+     - -3.56 ps, ``ring_out_data[30]`` setup
+     - 59
+
+At SS, 272 of the 288 are output hold (212 on ``cap_data``, 39 on ``ring_out_data``, 14 on
+``cap_watermark``); the rest are 13 ``ring_in_data`` setup figures up to 2.58 ps, ``ring_out_data[44]``
+setup (3.07 ps) and ``scan_in[5]``, ``scan_in[6]`` hold up to 2.51 ps. The lane's views are written
+from the flow's own extraction. Timed with that extraction in place of sign-off's, every view
+matches the routed lane within 0.62 ps at all three corners, so the difference is the flow's
+extraction against sign-off's: the view puts the lane's clock-to-output later than sign-off's
+parasitics do. It stands in the pending list as ``lane-views``.
+
+What it means for the top: the top's sign-off times paths into and out of the lanes through these
+views, so on such paths it may read up to 3.05 ps too much hold slack at FF and up to about 3 ps
+too much setup slack at SS. Flat timing, which times the four lanes as netlists on sign-off's
+parasitics of both levels, passes at both corners and both modes (+1.7 ps setup at SS, +3.4 ps hold
+at FF, both above), so no path of the r16 and r19 layouts misses on that account; its +1.7 ps
+against sign-off's +2.6 ps on the lane 1 ``rx_data`` inputs is of that kind. The likely fix, not
+tried, is to write the lane's views from sign-off's parasitics, which changes the top's inputs and
+needs the top's layout and sign-off redone.
+
+The check's bad case (``tests/cases/lane_views_bad``) fails as expected on an optimistic port, a
+port untimed in the view and a missing port. The top's view check gives byte-identical results
+with the generalised script. The ECO lane's rule was written by analogy and has not run, since the
+ECO lane's sign-off parasitics were not at hand in that build.
 
 Second draw of DRC windows
 ==========================
