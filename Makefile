@@ -280,6 +280,17 @@ handoff: $(HANDOFF)/base/manifest.json $(HANDOFF)/eco/manifest.json
 	  --runs tests/cases/handoff_bad/signoff --top-views tests/cases/handoff_bad/views --out build/handoff_bad \
 	  --expect tests/cases/handoff_bad/expected.txt
 
+# See the view checks and the hand-off gathering fail on their bad cases, with no layout built
+.PHONY: view-checks-bad
+view-checks-bad:
+	$(PYTHON) scripts/check_views.py --dir tests/cases/views_bad --corners SS --tolerance $(VIEW_TOLERANCE_PS) \
+	  --expect tests/cases/views_bad/expected.txt
+	$(PYTHON) scripts/check_views.py --dir tests/cases/lane_views_bad --corners SS --tolerance $(VIEW_TOLERANCE_PS) \
+	  --optimistic-only --expect tests/cases/lane_views_bad/expected.txt
+	$(PYTHON) scripts/handoff.py --revision bad --lane lane --top top --configs tests/cases/handoff_bad/configs \
+	  --runs tests/cases/handoff_bad/signoff --top-views tests/cases/handoff_bad/views --out build/handoff_bad \
+	  --expect tests/cases/handoff_bad/expected.txt
+
 # Top synthesis, with the lane as a black box
 $(TOP)/synth.sig: $(top_rtl) designs/igr_top.json $(SYNTH_SCRIPT) constraints/igr_top.func.sdc tools/tools.mk FORCE
 	$(call stamp,$(shell $(SYNTH_TOOL)))
