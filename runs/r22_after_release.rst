@@ -99,7 +99,11 @@ setup (3.07 ps) and ``scan_in[5]``, ``scan_in[6]`` hold up to 2.51 ps. The lane'
 from the flow's own extraction. Timed with that extraction in place of sign-off's, every view
 matches the routed lane within 0.62 ps at all three corners, so the difference is the flow's
 extraction against sign-off's: the view puts the lane's clock-to-output later than sign-off's
-parasitics do. It stands in the pending list as ``lane-views``.
+parasitics do. An extraction of the flow's database with sign-off's rules file and via resistances,
+in place of the flow's, gives byte-identical views and a routed lane within 0.62 ps of them, so the
+rules and the via resistances are not the cause. What differs is sign-off's own reading of the
+layout, whose extraction holds 88,549 nets where the flow's holds 84,903; that was not traced
+further. It stands in the pending list as ``lane-views``.
 
 What it means for the top: the top's sign-off times paths into and out of the lanes through these
 views, so on such paths it may read up to 3.05 ps too much hold slack at FF and up to about 3 ps
