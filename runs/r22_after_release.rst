@@ -101,9 +101,10 @@ matches the routed lane within 0.62 ps at all three corners, so the difference i
 extraction against sign-off's: the view puts the lane's clock-to-output later than sign-off's
 parasitics do. An extraction of the flow's database with sign-off's rules file and via resistances,
 in place of the flow's, gives byte-identical views and a routed lane within 0.62 ps of them, so the
-rules and the via resistances are not the cause. What differs is sign-off's own reading of the
-layout, whose extraction holds 88,549 nets where the flow's holds 84,903; that was not traced
-further. It stands in the pending list as ``lane-views``.
+rules and the via resistances are not the cause. Both SPEF files hold the same 84,903 nets, and
+sign-off's gives each net less capacitance, 14.5% less in the median net, so sign-off's clock and
+data edges come earlier than the view's. Why sign-off's extraction of the same layout with the same
+rules file reads less was not traced further. It stands in the pending list as ``lane-views``.
 
 What it means for the top: the top's sign-off times paths into and out of the lanes through these
 views, so on such paths it may read up to 3.05 ps too much hold slack at FF and up to about 3 ps
