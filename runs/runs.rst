@@ -305,6 +305,26 @@ Runs
      - 0
      - 74,514 and 38,955 synthesized, 84,454 lane cells placed
      - 13,341 um2 lane, 7,545 um2 top
+   * - r21
+     - lane, top and ECO lane, clean clone of release 1.0
+     - GDS, SIGNOFF PASS with the release bars (ECO top not finished)
+     - +5.5 ps lane, +2.6 ps top, ECO_LANE_SETUP ECO lane (sign-off)
+     - 0
+     - +11.9 ps lane, +3.4 ps top, ECO_LANE_HOLD ECO lane (sign-off)
+     - as r16, r18 and r19
+     - 0
+     - 74,489 and 38,955 synthesized
+     - 13,335 um2 lane, 7,545 um2 top
+   * - r22
+     - flat block, lane views
+     - checks on the r16 and r19 layouts
+     - +1.7 ps (flat)
+     - 0
+     - +3.4 ps (flat)
+     - not routed again
+     - not routed again
+     - as r21
+     - as r21
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of

@@ -1,11 +1,12 @@
 =====================================================================
-r22: after release 1.0, flat timing against sign-off's budgets
+r22: flat timing against sign-off's budgets, and the lane's views
 =====================================================================
 
-Four changes after commit 8c913aa (the first attempt of run r21), none of which touches a layout
-stage: the flat timing check now applies the budgets that sign-off applied, GDS files are written
-without dates, the lane's timing views are checked against the routed lane, and the sign-off
-command's DRC deck ran on a second draw of windows of both levels.
+Four changes beside run r21, none of which touches a layout stage. The flat timing check now
+applies the budgets that sign-off applied, and GDS files are written without dates; both came
+after the first attempt of r21 (commit 8c913aa) and are part of release 1.0 (commit aa98271). The
+lane's timing views are checked against the routed lane since commit 22120b2, after the release.
+And the sign-off command's DRC deck ran on a second draw of windows of both levels.
 
 Flat timing against sign-off's reference registers
 ==================================================
@@ -17,14 +18,15 @@ all) and so picked a reference 3.6 ps earlier at FF (344.9 ps against 348.5 ps),
 read -0.2 ps of hold on ``trig_in`` where sign-off read +3.4 ps (r19). That timed other budgets
 than those signed off, not other paths.
 
-The flat session (commit 7d59a60) now replaces each ``at_mean_arrival`` call of the top's
+The flat session (commit 7d59a60, in release 1.0) now replaces each ``at_mean_arrival`` call of the top's
 constraints by the register that the sign-off run's effective constraints of the same mode and
 corner name for that clock (``timing/MODE/CORNER/effective.sdc`` of the top's run), and stops
 where they name none or several. Those files are inputs of the flat sessions' stamp, so a new
 sign-off run reruns them. ``STA_SOURCE=placed`` keeps the call, since no sign-off run has timed
 a placed database.
 
-On the layouts of r16 and r19 (main build, the same files that r21 judged), ``make flat-timing``::
+On the layouts of r16 and r19 in the main build, ``make flat-timing`` gave the figures below; the
+release run r21 gave the same in its clean clone::
 
     flat session: clk_core budgets count from u_record.u_merge.buf_data[3][2][108]$_DFFE_PP_/CLK, as in build/signoff/igr_top/timing/func/FF/effective.sdc
     corner mode   clocks      setup WNS     setup TNS   hold WNS    hold TNS
@@ -51,7 +53,7 @@ GDS without dates
 =================
 
 Two builds of one commit wrote GDS files that differed only in the dates of their library and
-structure records (1,864 bytes of the lane's): the clean clone of r21 and the main build give
+structure records (1,864 bytes of the lane's): the clean clone of r21's first attempt and the main build give
 other checksums for all four GDS files, and the same checksum once those dates are masked.
 ``flow/merge_gds.py`` now writes no dates (commit 3bbaa52). Two merges of the lane then give one
 checksum, equal to the masked checksum of the earlier file. The layouts are unchanged; the GDS
