@@ -302,10 +302,10 @@ differ only inside the lanes.
      - run r16
      - base layout with 58 cells added and none moved, run r18
    * - lane sign-off
-     - SIGNOFF PASS, run r16
-     - SIGNOFF PASS, run r20
+     - SIGNOFF PASS, run r16, and with the release bars, run r21
+     - SIGNOFF PASS, run r20, and with the release bars, run r21
    * - top sign-off
-     - SIGNOFF PASS, run r19
+     - SIGNOFF PASS, run r19, and with the release bars, run r21
      - SIGNOFF PASS, run r20
 
 Software written for either revision runs on both, because the threshold resets to 15.
@@ -346,7 +346,8 @@ parasitics) passes at SS and FF in both modes since run r22: +1.7 ps of setup at
 ``rx_data[72]`` into lane 1 and +3.4 ps of hold at FF on ``trig_in``, with the port budgets
 counted from the reference registers that sign-off's run of the top chose.
 
-Both revisions are signed off (lane r16, top r19, ECO lane and ECO top r20), and the hand-off
-views of both match their routed tops within 2 ps at every port.
+Release 1.0 (commit aa98271) is signed off with the release bars for the lane, the top and the
+ECO lane (run r21, from a clean clone); the ECO top's last whole run is r20, on the same layout.
+The hand-off views of both revisions match their routed tops within 2 ps at every port.
 
 No chip-level timing of the trigger link or of the PHY boundary has been run with these views.

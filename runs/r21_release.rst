@@ -50,7 +50,7 @@ then carried, which are now left out. The four sign-off runs then went one at a 
     PASS  levels       1 of 1 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS igr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-ECO_LANE_LINE
+    SIGNOFF PASS igr_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. list-table:: Release runs against the whole runs before
    :header-rows: 1
@@ -81,10 +81,10 @@ ECO_LANE_LINE
      - 58 of 289, 378 of 1,890, 0 violations
    * - ECO lane setup at SS, hold, sign-off
      - +8.0 ps, +11.9 ps (r20)
-     - ECO_LANE_FIGURES
+     - +8.0 ps, +11.9 ps
    * - run time, lane, top, ECO lane
      - 21, 121, 26 minutes (r20, r19, r20)
-     - 23, 114, ECO_LANE_MINUTES minutes
+     - 20, 116, 25 minutes
 
 The record check compared each run's main figures with runs/signoff.csv and found every one within
 2%. The top's mutant survivors are those of r05 (all: 10, 15 and 32; control: 92, 94, 102, 103,
@@ -117,11 +117,42 @@ Project checks of the same ``make signoff``, each with its log in build/signoff_
      - pass, 555.5 to 608.6 ps insertion, 53.1 ps block skew, 81.0 ps slew at SS
 
 ``make build/handoff/base/manifest.json`` then wrote the base revision's views in the clone from
-these runs. HANDOFF_LINE
+these runs in one minute. The views of the top match
+the routed top within 0.92 ps at every port at SS, TT and FF (988 port figures a corner, none over
+2 ps), and the manifest names both SIGNOFF PASS reports of this run. The manifest's checksums
+(22 files, commit aa98271)::
+
+    7bb53233e87e1fd930d9b482ef4d73d9a836a1a41fad78ea0ce41afa1c362271  igr_lane.gds
+    7fe582a9b01abcce557345184248e7b65a79050da694bab0bd4fa6c688702150  igr_lane_SS.spef
+    7fe582a9b01abcce557345184248e7b65a79050da694bab0bd4fa6c688702150  igr_lane_TT.spef
+    7fe582a9b01abcce557345184248e7b65a79050da694bab0bd4fa6c688702150  igr_lane_FF.spef
+    ca34463a2767532e3b776d8df30697ddb6959b7c7e877467f6fdbad497dcf980  igr_lane.func.sdc
+    f318e4b34edccd101d8f91b5487a0fd13d940f717de0c651a6fdb294fe76ef5c  igr_lane.shift.sdc
+    0bfa8194d65a80339f93f72a9a0f4e4d68b2b7ebfdc34af9e588caf9f809ef5a  igr_top.gds
+    acaf3192e2a1f3421cd07ba289e6b2a151fffa89b7017adb3fe60f5e2ee5ea72  igr_top_SS.spef
+    acaf3192e2a1f3421cd07ba289e6b2a151fffa89b7017adb3fe60f5e2ee5ea72  igr_top_TT.spef
+    acaf3192e2a1f3421cd07ba289e6b2a151fffa89b7017adb3fe60f5e2ee5ea72  igr_top_FF.spef
+    1d9bc38bf7761054012aa97609d0479c1be7997e6a2b017f3338a6b6b88ce353  igr_top.func.sdc
+    68cba8f20400c7ff1868e92b4b84ec5000da37a796d6992e67a24a97ce48d34c  igr_top.shift.sdc
+    e9afcc5377fc9252214379f199176b4224d9d87f6e4ab7bb321243f6a9639305  igr_lane.lef
+    6dcad5591c51850c8a62a8d36aaf1473fd5b173db504c57874e6cab602600a56  igr_lane.v
+    656e0a7e3305707bf177931dc4f8c892c49a0920496ac6442f0eaa5d2319cb41  igr_lane_SS.lib
+    3b9b55d7fe81b74d23127726cbeca61a6e1a02190bdab3da432f05a793072041  igr_lane_TT.lib
+    39eb821197938fc2a97f09f69aeb6d252884adf7118038877d987dd8dc882bd5  igr_lane_FF.lib
+    1fa241c42fa9ca611d3128f5a9e84f3b1dea9ba983f9bd673e56c4f1880aa9ef  igr_top.lef
+    7d306621f22d93562ee5a0b4f5ef7a9eceb20a8ab99f4067190b5e863da17807  igr_top.v
+    9e29fe4dec71933b53c3a2c6eec8bd04b29fd22cd0dc133448913aa84ca95588  igr_top_SS.lib
+    1821494ca2b1574a4d90b19536bf75fef74e64ecad752299a933bbabd87f1031  igr_top_TT.lib
+    f972551f8beaeb9030dfa4348127142bdd349bc955c9842481003f544d92ee1e  igr_top_FF.lib
 
 Not run
 =======
 
-RELEASE_NOT_RUN
+The ECO top's run with the release bars began at 09:19 UTC, after the ECO lane's, and had not
+finished when this record was written; it takes about two hours. So the ECO revision's views were
+not gathered from the clean clone either (``make handoff`` reads that run). The ECO top's last
+whole run is r20 (SIGNOFF PASS, 29 checks, at commit 02e67b3), on the layout that this clone built
+byte for byte but for the GDS dates. The figures of r21 are the clone's; the main build, where
+r16 to r20 ran, was not judged again.
 
 .. image:: img/top_final_small.png

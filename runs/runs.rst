@@ -308,9 +308,9 @@ Runs
    * - r21
      - lane, top and ECO lane, clean clone of release 1.0
      - GDS, SIGNOFF PASS with the release bars (ECO top not finished)
-     - +5.5 ps lane, +2.6 ps top, ECO_LANE_SETUP ECO lane (sign-off)
+     - +5.5 ps lane, +2.6 ps top, +8.0 ps ECO lane (sign-off)
      - 0
-     - +11.9 ps lane, +3.4 ps top, ECO_LANE_HOLD ECO lane (sign-off)
+     - +11.9 ps lane, +3.4 ps top, +11.9 ps ECO lane (sign-off)
      - as r16, r18 and r19
      - 0
      - 74,489 and 38,955 synthesized
