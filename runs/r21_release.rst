@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 r21: release 1.0, make signoff from a clean clone with the release bars
-=====================================================================
+=======================================================================
 
 Release 1.0 is judged by one ``make signoff`` with the release bars, from a clean clone of the
 release commit with an empty build folder, followed by ``make handoff``: every layout is built
