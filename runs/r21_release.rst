@@ -148,8 +148,8 @@ the routed top within 0.92 ps at every port at SS, TT and FF (988 port figures a
 Not run
 =======
 
-The ECO top's run with the release bars began at 09:19 UTC, after the ECO lane's, and had not
-finished when this record was written; it takes about two hours. So the ECO revision's views were
+The ECO top's run with the release bars began at 09:19 UTC, after the ECO lane's, and was stopped
+unfinished five minutes later, since it takes about two hours and the work had to land. So the ECO revision's views were
 not gathered from the clean clone either (``make handoff`` reads that run). The ECO top's last
 whole run is r20 (SIGNOFF PASS, 29 checks, at commit 02e67b3), on the layout that this clone built
 byte for byte but for the GDS dates. The figures of r21 are the clone's; the main build, where

@@ -307,7 +307,7 @@ Runs
      - 13,341 um2 lane, 7,545 um2 top
    * - r21
      - lane, top and ECO lane, clean clone of release 1.0
-     - GDS, SIGNOFF PASS with the release bars (ECO top not finished)
+     - GDS, SIGNOFF PASS with the release bars (ECO top stopped unfinished)
      - +5.5 ps lane, +2.6 ps top, +8.0 ps ECO lane (sign-off)
      - 0
      - +11.9 ps lane, +3.4 ps top, +11.9 ps ECO lane (sign-off)
