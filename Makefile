@@ -243,35 +243,70 @@ define lane_view_check
 	  --optimistic-only --expect tests/cases/lane_views_bad/expected.txt
 endef
 
-$(LANE)/views/check.json: $(LANE)/views/igr_lane.lef $(LANE_DEF) $(call view_spefs,igr_lane) scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
+# lane_signoff_views DIR BUILD RUN: write a lane's timing views from its sign-off run's parasitics, one corner a session
+# The abstract is the flow's, which the top's layout placed, copied beside them.
+define lane_signoff_views
+	@mkdir -p $(1)
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_BUILD=$(2) VIEW_DIR=$(1) VIEW_SPEF=$(3)/parasitics/$$corner.spef; \
+	  echo "lane views at $$corner from $(2)/final.odb with the parasitics of $(3)"; \
+	  $(call layout,flow/igr_lane/signoff_views.tcl,$(1)/$$corner.log); \
+	done
+	cp $(2)/views/igr_lane.lef $(1)/igr_lane.lef
+endef
+
+# Lane views for the top's sign-off and the hand-off, from the lane's sign-off parasitics
+$(LANE)/signoff_views.sig: $(LANE)/final.odb $(LANE)/views/igr_lane.lef $(call view_spefs,igr_lane) flow/igr_lane/setup.tcl flow/igr_lane/signoff_views.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(LANE)/signoff_views/igr_lane.lef: $(LANE)/signoff_views.sig
+	$(call lane_signoff_views,$(@D),$(LANE),build/signoff/igr_lane)
+
+$(LANE)/signoff_views/igr_lane_%.lib: $(LANE)/signoff_views/igr_lane.lef ;
+
+$(ECO_LANE)/signoff_views.sig: $(ECO_LANE)/final.odb $(ECO_LANE)/views/igr_lane.lef $(call view_spefs,igr_lane_eco) flow/igr_lane/setup.tcl flow/igr_lane/signoff_views.tcl constraints/igr_lane.func.sdc $(layout_common) FORCE
+	$(call stamp,$(shell $(LAYOUT_TOOL)))
+
+$(ECO_LANE)/signoff_views/igr_lane.lef: $(ECO_LANE)/signoff_views.sig
+	$(call lane_signoff_views,$(@D),$(ECO_LANE),build/signoff/igr_lane_eco)
+
+$(ECO_LANE)/signoff_views/igr_lane_%.lib: $(ECO_LANE)/signoff_views/igr_lane.lef ;
+
+$(LANE)/signoff_views/check.json: $(LANE)/signoff_views/igr_lane.lef $(LANE_DEF) $(call view_spefs,igr_lane) scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
 	$(call lane_view_check,$(@D),$(LANE_DEF),build/signoff/igr_lane)
 
-$(ECO_LANE)/views/check.json: $(ECO_LANE)/views/igr_lane.lef $(ECO_LANE_DEF) $(call view_spefs,igr_lane_eco) scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
+$(ECO_LANE)/signoff_views/check.json: $(ECO_LANE)/signoff_views/igr_lane.lef $(ECO_LANE_DEF) $(call view_spefs,igr_lane_eco) scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
 	$(call lane_view_check,$(@D),$(ECO_LANE_DEF),build/signoff/igr_lane_eco)
 
-$(TOP)/views.sig: $(TOP_DEF) $(LANE)/views/igr_lane.lef $(call view_spefs,igr_top) flow/igr_top/setup.tcl flow/igr_top/views.tcl $(dir $(LAYOUT_HOOKS))view_hooks.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+.PHONY: lane-views lane-views-eco lane-signoff-views lane-signoff-views-eco
+lane-signoff-views: $(LANE)/signoff_views/igr_lane.lef
+lane-signoff-views-eco: $(ECO_LANE)/signoff_views/igr_lane.lef
+lane-views: $(LANE)/signoff_views/check.json
+lane-views-eco: $(ECO_LANE)/signoff_views/check.json
+
+$(TOP)/views.sig: $(TOP_DEF) $(LANE)/signoff_views/igr_lane.lef $(call view_spefs,igr_top) flow/igr_top/setup.tcl flow/igr_top/views.tcl $(dir $(LAYOUT_HOOKS))view_hooks.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(TOP)/views/igr_top.lef: $(TOP)/views.sig
-	$(call top_views,$(@D),$(TOP_DEF),$(LANE)/views,build/signoff/igr_top)
+	$(call top_views,$(@D),$(TOP_DEF),$(LANE)/signoff_views,build/signoff/igr_top)
 
 $(TOP)/views/check.json: $(TOP)/views/igr_top.lef scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
-	$(call view_check,$(@D),$(TOP_DEF),$(LANE)/views,build/signoff/igr_top)
+	$(call view_check,$(@D),$(TOP_DEF),$(LANE)/signoff_views,build/signoff/igr_top)
 
-$(ECO_TOP)/views.sig: $(ECO_TOP_DEF) $(ECO_LANE)/views/igr_lane.lef $(call view_spefs,igr_top_eco) flow/igr_top/setup.tcl flow/igr_top/views.tcl $(dir $(LAYOUT_HOOKS))view_hooks.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
+$(ECO_TOP)/views.sig: $(ECO_TOP_DEF) $(ECO_LANE)/signoff_views/igr_lane.lef $(call view_spefs,igr_top_eco) flow/igr_top/setup.tcl flow/igr_top/views.tcl $(dir $(LAYOUT_HOOKS))view_hooks.tcl constraints/igr_top.func.sdc $(layout_common) FORCE
 	$(call stamp,$(shell $(LAYOUT_TOOL)))
 
 $(ECO_TOP)/views/igr_top.lef: $(ECO_TOP)/views.sig
-	$(call top_views,$(@D),$(ECO_TOP_DEF),$(ECO_LANE)/views,build/signoff/igr_top_eco)
+	$(call top_views,$(@D),$(ECO_TOP_DEF),$(ECO_LANE)/signoff_views,build/signoff/igr_top_eco)
 
 $(ECO_TOP)/views/check.json: $(ECO_TOP)/views/igr_top.lef scripts/view_timing.tcl scripts/port_slack.tcl scripts/check_views.py
-	$(call view_check,$(@D),$(ECO_TOP_DEF),$(ECO_LANE)/views,build/signoff/igr_top_eco)
+	$(call view_check,$(@D),$(ECO_TOP_DEF),$(ECO_LANE)/signoff_views,build/signoff/igr_top_eco)
 
 # Gather each revision's views, held to the checksums that sign-off read, and write the manifest
-$(HANDOFF)/base/manifest.json: $(TOP)/views/check.json $(LANE)/views/check.json $(LANE)/final.gds $(TOP)/final.gds scripts/handoff.py FORCE
+$(HANDOFF)/base/manifest.json: $(TOP)/views/check.json $(LANE)/signoff_views/check.json $(LANE)/final.gds $(TOP)/final.gds scripts/handoff.py FORCE
 	$(PYTHON) scripts/handoff.py --revision base --lane igr_lane --top igr_top --top-views $(TOP)/views --out $(@D)
 
-$(HANDOFF)/eco/manifest.json: $(ECO_TOP)/views/check.json $(ECO_LANE)/views/check.json $(ECO_LANE)/final.gds $(ECO_TOP)/final.gds scripts/handoff.py FORCE
+$(HANDOFF)/eco/manifest.json: $(ECO_TOP)/views/check.json $(ECO_LANE)/signoff_views/check.json $(ECO_LANE)/final.gds $(ECO_TOP)/final.gds scripts/handoff.py FORCE
 	$(PYTHON) scripts/handoff.py --revision eco --lane igr_lane_eco --top igr_top_eco --top-views $(ECO_TOP)/views --out $(@D)
 
 # See the gathering fail on a bad case: a changed lane view, files missing and a bench figure left out
@@ -391,8 +426,10 @@ clean:
 # takes the lane's power from the lane's run and asks that a run of the lane's own judged the GDS
 # that it places (its levels check), so igr_top runs after igr_lane and igr_top_eco after
 # igr_lane_eco. The project's checks run in a second chain at the same time, each into its own log
-# under build/signoff_steps/; flat-timing and clock-tree read the parasitics of the igr_lane and
-# igr_top runs, so they start once both are done. Every step runs even when an earlier one fails (a
+# under build/signoff_steps/. Each lane's timing views for its top are written from the lane run's
+# parasitics before the top's run starts. flat-timing, clock-tree and lane-views read the parasitics
+# of the igr_lane and igr_top runs, so they start once both are done; lane-views-eco once the
+# revision's runs are. Every step runs even when an earlier one fails (a
 # listed miss such as eco-arcs must not stop the runs), and the target fails at the end if any did.
 # make signoff SIGNOFF_FLAGS=--release applies the release bars and compares the figures with
 # runs/signoff.csv in place of recording them.
@@ -401,8 +438,7 @@ SIGNOFF_CORES ?= 11
 SIGNOFF_RUNS := igr_lane igr_top igr_lane_eco igr_top_eco
 SIGNOFF_CHECKS := check-floorplan check-stage scan-shift four-state equiv \
   eco-bench eco-top-bench check-eco eco-arcs scan-shift-eco equiv-eco
-SIGNOFF_LATE_CHECKS := flat-timing clock-tree
-SIGNOFF_LATE_AFTER := igr_top
+SIGNOFF_LATE_CHECKS := flat-timing clock-tree lane-views
 STEPS := build/signoff_steps
 
 .PHONY: signoff check-stage
@@ -415,13 +451,18 @@ signoff: final views pictures eco-layout
 	check() { for t in "$$@"; do \
 	    if $(MAKE) --no-print-directory $$t > $(STEPS)/$$t.log 2>&1; then echo "--- $$t passed"; \
 	    else echo "--- $$t FAILED (log $(STEPS)/$$t.log)"; echo $$t >> $(STEPS)/failed; fi; done; }; \
-	check $(SIGNOFF_CHECKS) > $(STEPS)/checks.out & checks=$$!; late=; \
+	check $(SIGNOFF_CHECKS) > $(STEPS)/checks.out & checks=$$!; late=; late_eco=; \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "=== $(SIGNOFF) run signoff/$$run.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
 	  if $(SIGNOFF) run signoff/$$run.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(STEPS)/$$run.log; \
 	  then echo "--- $$run passed"; else echo "--- $$run FAILED"; echo $$run >> $(STEPS)/failed; fi; \
-	  if [ $$run = $(SIGNOFF_LATE_AFTER) ]; then check $(SIGNOFF_LATE_CHECKS) > $(STEPS)/late.out & late=$$!; fi; \
+	  case $$run in \
+	    igr_lane) check lane-signoff-views;; \
+	    igr_lane_eco) check lane-signoff-views-eco;; \
+	    igr_top) check $(SIGNOFF_LATE_CHECKS) > $(STEPS)/late.out & late=$$!;; \
+	    igr_top_eco) check lane-views-eco > $(STEPS)/late_eco.out & late_eco=$$!;; \
+	  esac; \
 	done; \
-	wait $$checks $$late; echo "=== project checks"; cat $(STEPS)/checks.out $(STEPS)/late.out 2>/dev/null; \
+	wait $$checks $$late $$late_eco; echo "=== project checks"; cat $(STEPS)/checks.out $(STEPS)/late.out $(STEPS)/late_eco.out 2>/dev/null; \
 	failed=$$(wc -l < $(STEPS)/failed); \
 	echo "sign-off steps failed: $$failed $$(tr '\n' ' ' < $(STEPS)/failed)"; [ $$failed -eq 0 ]

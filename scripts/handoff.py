@@ -77,11 +77,11 @@ def main():
             for sdc in mode["sdc"]:
                 views.append((level, f"sdc {mode['name']}", sdc, f"{level}.{mode['name']}.sdc", "repository"))
     lane_views = os.path.dirname(lane_macro["lef"])
-    views.append(("igr_lane", "lef", lane_macro["lef"], "igr_lane.lef", f"lane views from {os.path.dirname(lane_def)}/final.odb"))
+    views.append(("igr_lane", "lef", lane_macro["lef"], "igr_lane.lef", f"flow's abstract of {os.path.dirname(lane_def)}/final.odb"))
     views.append(("igr_lane", "netlist", f"{os.path.dirname(lane_def)}/final.v", "igr_lane.v", f"layout flow, with {lane_def}"))
     for corner, key in zip(CORNERS, ("slow", "typical", "fast")):
         views.append(("igr_lane", f"liberty {corner}", lane_macro["lib"][key], f"igr_lane_{corner}.lib",
-                      f"lane views from {os.path.dirname(lane_def)}/final.odb"))
+                      f"flow/igr_lane/signoff_views.tcl on {os.path.dirname(lane_def)}/final.odb with parasitics of {lane_folder}"))
     made = f"flow/igr_top/views.tcl on {top_def} with parasitics of {top_folder}"
     views.append(("igr_top", "lef", f"{options.top_views}/igr_top.lef", "igr_top.lef", made))
     views.append(("igr_top", "netlist", f"{options.top_views}/igr_top.v", "igr_top.v", made))

@@ -9,9 +9,9 @@ gds = "build/igr_top/final.gds"
 # The lane partition, hardened once and placed four times
 [[macro]]
 name = "igr_lane"
-lef = "build/igr_lane/views/igr_lane.lef"
+lef = "build/igr_lane/signoff_views/igr_lane.lef"
 gds = "build/igr_lane/final.gds"
-lib = { slow = "build/igr_lane/views/igr_lane_SS.lib", typical = "build/igr_lane/views/igr_lane_TT.lib", fast = "build/igr_lane/views/igr_lane_FF.lib" }
+lib = { slow = "build/igr_lane/signoff_views/igr_lane_SS.lib", typical = "build/igr_lane/signoff_views/igr_lane_TT.lib", fast = "build/igr_lane/signoff_views/igr_lane_FF.lib" }
 
 # SRAMs of the kit, with models of their own, the lane's among them
 [[macro]]

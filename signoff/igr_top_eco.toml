@@ -13,9 +13,9 @@ gds = "build/eco/igr_top/final.gds"
 # The lane partition in its ECO revision, hardened once and placed four times
 [[macro]]
 name = "igr_lane"
-lef = "build/eco/igr_lane/views/igr_lane.lef"
+lef = "build/eco/igr_lane/signoff_views/igr_lane.lef"
 gds = "build/eco/igr_lane/final.gds"
-lib = { slow = "build/eco/igr_lane/views/igr_lane_SS.lib", typical = "build/eco/igr_lane/views/igr_lane_TT.lib", fast = "build/eco/igr_lane/views/igr_lane_FF.lib" }
+lib = { slow = "build/eco/igr_lane/signoff_views/igr_lane_SS.lib", typical = "build/eco/igr_lane/signoff_views/igr_lane_TT.lib", fast = "build/eco/igr_lane/signoff_views/igr_lane_FF.lib" }
 
 # SRAMs of the kit, with models of their own, the lane's among them
 [[macro]]
