@@ -27,7 +27,7 @@ Views
      - the routed layout
    * - ``igr_top_SS.lib``, ``_TT``, ``_FF`` and the lane's alike
      - timing view in the functional mode, one corner a session
-     - the routed layout with sign-off's parasitics (top) or the flow's extraction (lane)
+     - the routed layout with the parasitics of its level's sign-off run
    * - ``igr_top.v``, ``igr_lane.v``
      - final netlist without supply pins
      - the layout that sign-off read
@@ -39,7 +39,8 @@ Views
      - ``constraints/``
 
 The top's views come from the layout that its sign-off configuration names under ``[files] def``,
-read together with the lane views of the same revision. For the ECO revision that is the base top's
+read together with the lane views of the same revision, which are also the views that the top's
+sign-off read. For the ECO revision that is the base top's
 layout today. Sign-off extracts with the kit's single set of rules, so the three SPEF files of a
 level are one extraction.
 
@@ -115,45 +116,72 @@ figure is off by 4.8 to 279 ps.
 These figures come from the base revision's views alone. The ECO revision's views are checked in
 the same way by each ``make handoff``.
 
-The lane's views are checked against the routed lane in the same way, with the lane's final DEF,
-its own libraries and the parasitics of its sign-off run. That check fails only where a view is
-optimistic, that is where its port slack exceeds the routed lane's by more than 2 ps, where a port
-is untimed in the view or where one is missing. A view that asks more than the routed lane is safe
-for the top, so those figures are listed and pass. The script is seen to fail on
-``tests/cases/lane_views_bad``, where two figures are optimistic beside demanding ones that pass.
+Lane views
+==========
 
-On the r16 lane layout the check fails at every corner. Each figure is the view's slack minus the
-routed lane's at one port, so a positive figure is optimistic.
+The lane has two sets of timing views. The flow's views (``build/igr_lane/views``) are written
+from the flow's own extraction of the routed lane and serve the top's layout stages, whose inputs
+they are. The views for the top's sign-off and for this hand-off (``build/igr_lane/signoff_views``,
+``flow/igr_lane/signoff_views.tcl``) time the same routed lane on the parasitics of the lane's
+sign-off run, one corner a session; the abstract is the flow's, copied beside them. ``make signoff``
+writes them after each lane's run and before its top's.
+
+Both sets are checked against the routed lane in the same way as the top's, with the lane's final
+DEF, its own libraries and the parasitics of its sign-off run. That check fails only where a view
+is optimistic, that is where its port slack exceeds the routed lane's by more than 2 ps, where a
+port is untimed in the view or where one is missing. A view that asks more than the routed lane is
+safe for the top, so those figures are listed and pass. The script is seen to fail on
+``tests/cases/lane_views_bad``, where two figures are optimistic beside demanding ones that pass.
+Each figure below is the view's slack minus the routed lane's at one port, so a positive figure is
+optimistic.
 
 .. list-table:: Lane views against the routed lane with sign-off's parasitics, r16 layout
    :header-rows: 1
 
-   * - corner
-     - port figures
+   * - views
+     - corner
      - largest optimistic
      - largest demanding
      - optimistic over 2 ps
-   * - SS
-     - 920
+   * - flow's (r22)
+     - SS
      - +6.64 ps, ``ring_out_data[30]`` hold
      - -8.25 ps, ``ring_out_data[30]`` setup
-     - 288
-   * - TT
-     - 920
+     - 288 of 920
+   * - flow's (r22)
+     - TT
      - +4.59 ps, ``ring_out_data[30]`` hold
      - -5.42 ps, ``ring_out_data[30]`` setup
-     - 173
-   * - FF
-     - 920
+     - 173 of 920
+   * - flow's (r22)
+     - FF
      - +3.05 ps, ``ring_out_data[30]`` hold
      - -3.56 ps, ``ring_out_data[30]`` setup
-     - 59
+     - 59 of 920
+   * - sign-off's (r23)
+     - SS
+     - +0.01 ps, ``rx_data[38]`` setup
+     - -0.58 ps, ``cap_data[112]`` setup
+     - 0 of 920
+   * - sign-off's (r23)
+     - TT
+     - +0.01 ps, ``rx_data[0]`` setup
+     - -0.47 ps, ``cap_watermark[7]`` setup
+     - 0 of 920
+   * - sign-off's (r23)
+     - FF
+     - +0.00 ps, ``cap_data[0]`` hold
+     - -0.35 ps, ``cap_data[81]`` setup
+     - 0 of 920
 
-Most of the optimistic figures are the hold of the lane's outputs. The lane's views are written
-from the flow's own extraction. In a session run by hand with that extraction in place of sign-off's
-parasitics, every view matches the routed lane within 0.62 ps. The differences therefore come from
-the two extractions, which place the lane's clock-to-output later in the views than sign-off's
-parasitics do.
+The ECO lane's sign-off views gave the same bounds in r23 (+0.01 ps and -0.58 ps at SS). The
+flow's views are optimistic mostly on the hold of the lane's outputs: sign-off's extraction gives
+the lane's nets 14.5% less capacitance than the flow's at the median net (r22), so the flow's
+views place the clock-to-output later than the routed lane has it. With the flow's extraction in place of sign-off's parasitics, the
+flow's views match the routed lane within 0.62 ps, so the difference lies in the extractions, not
+in the model writer. The top's layout was closed on the flow's views; its sign-off and the views
+handed off use the sign-off views, and flat timing with the lanes as netlists on sign-off's
+parasitics checks the same paths without any view.
 
 Manifest
 ========

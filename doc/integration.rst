@@ -246,7 +246,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of a revision into ``build/handoff/<revision>`` together with a
-manifest that lists every file. Each view is made from that revision's final database.
+manifest that lists every file. Each view is made from that revision's final database, and the
+Liberty views of both levels are timed on the parasitics of their level's sign-off run. The lane's
+Liberty views in the hand-off are those that the top's sign-off read (doc/handoff.rst, section
+Lane views).
 
 .. list-table::
    :header-rows: 1
@@ -329,22 +332,16 @@ open. A miss is a target that the design does not meet yet.
      - miss
      - the ECO lane's ``cap_data[46]`` clock-to-output arcs move by up to 1.10 ps at SS against
        the base lane's views, where the project allows 1 ps for arcs that the ECO does not touch
-       (run r18)
+       (run r18), and by 1.01 ps between the two lanes' sign-off views (run r23)
      - the ECO top is timed with the ECO lane's own views
-   * - ``lane-views``
-     - miss
-     - the lane's timing views, written from the flow's extraction, give up to 3.05 ps more hold
-       slack at FF than the routed lane on sign-off's parasitics (6.64 ps at SS), mostly on the
-       ``cap_data`` and ``ring_out_data`` outputs, and up to 3.07 ps more setup slack at SS on
-       ``ring_out_data[44]`` and the ``ring_in_data`` inputs (run r22)
-     - flat timing of the block with the lanes as netlists on sign-off's parasitics passes
-       (+1.7 ps setup at SS, +3.4 ps hold at FF); the top's own views are held to the routed top
-       within 2 ps
 
 Flat timing of the whole block (the top with the four lanes as netlists, on sign-off's
 parasitics) passes at SS and FF in both modes since run r22: +1.7 ps of setup at SS on
 ``rx_data[72]`` into lane 1 and +3.4 ps of hold at FF on ``trig_in``, with the port budgets
-counted from the reference registers that sign-off's run of the top chose.
+counted from the reference registers that sign-off's run of the top chose. Since commit b870624
+the top's sign-off reads lane views written from the lane run's parasitics, and run r23 passed
+with them on the same layout (+2.2 ps of setup at SS on ``rx_data[72]`` into lane 1, +3.4 ps of
+hold at FF).
 
 Release 1.0 (commit aa98271) is signed off with the release bars for the lane, the top and the
 ECO lane (run r21, from a clean clone); the ECO top's last whole run is r20, on the same layout.

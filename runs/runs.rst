@@ -325,6 +325,16 @@ Runs
      - not routed again
      - as r21
      - as r21
+   * - r23
+     - top with the lane's sign-off views, ECO lane trials
+     - sign-off of the r19 top, SIGNOFF PASS
+     - +2.2 ps top (sign-off)
+     - 0
+     - +3.4 ps top (sign-off)
+     - not routed again
+     - not routed again
+     - as r21
+     - as r21
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of

@@ -37,8 +37,8 @@ igr_top,exceptions,18
 igr_top,hold_slack_ns,0.003393
 igr_top,max_delays_ns,0.6896
 igr_top,period_ns,0.6896
-igr_top,power_mw,407.018
-igr_top,setup_slack_ns,0.002645
+igr_top,power_mw,407.015
+igr_top,setup_slack_ns,0.002231
 igr_top,synth_cells,38955
 igr_top,timed_endpoints,45741
 igr_top,wire_length_um,628566

@@ -1,0 +1,150 @@
+=====================================================================
+r23: lane views from sign-off's parasitics, and the ECO arcs again
+=====================================================================
+
+Commit b870624 writes the lane's timing views for the top's sign-off and for the hand-off from the
+parasitics of the lane's own sign-off run, where they had come from the flow's extraction
+(``lane-views`` in r22). The layouts are those of release 1.0 (r16 lane, r19 top, r18 ECO lane,
+r20 ECO top), unchanged: the flow's views stay inputs of the top's layout stages, and no stage was
+rebuilt. The top's and the ECO top's sign-off, whose configurations now name the new views, were
+run again. Three further attempts at the ECO lane's arc miss (``eco-arcs``) ran beside them.
+
+Where it ran
+============
+
+In the clean clone of release 1.0 (r21), moved to commit b870624 without rebuilding: ``make
+lane-signoff-views lane-signoff-views-eco`` ran only the two new stages (53 s), and their views are
+byte for byte those that the same script wrote in the main build from the r16 lane run's
+parasitics. The lane's and the ECO lane's sign-off runs of r21 stand, since no input of theirs
+changed. Then ``signoff run signoff/igr_top.toml -j 11 --record`` and ``signoff run
+signoff/igr_top_eco.toml -j 11 --record``, one after the other, with PATH, HOME and TERM alone in
+the environment.
+
+Lane views
+==========
+
+``flow/igr_lane/signoff_views.tcl`` reads the routed lane at one corner, the functional
+constraints without ``set_driving_cell`` and then the SPEF of that corner from the lane's sign-off
+run, and writes the Liberty view; the abstract is the flow's, copied beside it. The top's sign-off
+configurations, the top's hand-off views and the lane view check read these views; the flow's
+views keep serving the top's floorplan, placement, clock tree and routing.
+
+On the r16 lane's parasitics the new views match the routed lane within 0.01 ps of optimism at
+every corner, where the flow's views were up to 6.64 ps optimistic (r22). ``make lane-views`` and
+``make lane-views-eco`` pass:
+
+.. list-table:: Lane views against the routed lane with sign-off's parasitics
+   :header-rows: 1
+
+   * - lane, views
+     - corner
+     - largest optimistic
+     - largest demanding
+     - optimistic over 2 ps
+   * - base, flow's (r22)
+     - SS, TT, FF
+     - +6.64, +4.59, +3.05 ps
+     - -8.25, -5.42, -3.56 ps
+     - 288, 173, 59 of 920
+   * - base, sign-off's
+     - SS, TT, FF
+     - +0.01, +0.01, +0.00 ps
+     - -0.58, -0.47, -0.35 ps
+     - 0
+   * - ECO, sign-off's
+     - SS, TT, FF
+     - +0.01, +0.00, +0.01 ps
+     - -0.58, -0.47, -0.35 ps
+     - 0
+
+The remaining differences are those of the model writer's tables at the constraints' loads, as in
+the top's view check. Before the top's run, a timing session of the routed r19 top on its sign-off
+parasitics with each set of views (a session of the layout tool, not sign-off) gave the top's worst
+setup at SS as 4.50 ps with the flow's views and 4.09 ps with the new ones, now on
+``u_lane1/rx_data[32]``, and the same hold at FF (5.04 ps), so the run was expected to pass.
+
+The top's sign-off
+==================
+
+``signoff run signoff/igr_top.toml -j 11 --record`` on the r19 layout with the new lane views:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 4002 s
+    PASS  routing      6 of 6 items passed, 7166 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_codeword_cycles=136 bench_fec_latency_cycles=176 synth_cells=38955 die_area_um2=1.8633e+05
+      core_area_um2=1.8426e+05 cell_area_um2=7545.1 wire_length_um=6.2857e+05 power_mw=407.02 period_ns=0.6896
+      setup_slack_ns=0.002231 hold_slack_ns=0.003393 timed_endpoints=45741 exceptions=18 excepted_endpoints=425
+    SIGNOFF PASS igr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r21, flow's lane views
+     - r23, sign-off's lane views
+   * - setup at SS, worst
+     - +2.645 ps, ``rx_data[69]`` to ``u_lane1/rx_data[29]``
+     - +2.231 ps, ``rx_data[72]`` to ``u_lane1/rx_data[32]``
+   * - hold at FF, worst
+     - +3.393 ps, ``trig_in`` to ``u_record.u_merge.trig_pin_q``
+     - +3.393 ps, the same path
+   * - power in the top workload (estimate)
+     - 407.02 mW
+     - 407.02 mW
+   * - IR drop, VDD and VSS (estimate)
+     - 1.61%, 1.81%
+     - 1.61%, 1.81%
+   * - run time
+     - 116 minutes
+     - 120 minutes
+
+The worst setup path is now the one that flat timing names (``rx_data[72]`` into lane 1), where
+flat timing reads +1.7 ps; the gap between sign-off through the views and flat timing narrowed
+from 0.9 ps to 0.5 ps. ``make flat-timing clock-tree`` in the same build gave the figures of r21
+(+1.7 ps setup at SS, +3.4 ps hold at FF; insertion 555.5 to 608.6 ps, 81.0 ps of clock slew at
+SS) and passes. The record check wrote the figures to runs/signoff.csv.
+
+The ECO lane's port arcs
+========================
+
+``eco-arcs`` stays open at 1.10 ps (r18). Against the base lane's new sign-off views, the ECO
+lane's sign-off views move by 1.01 ps, on the same ``cap_data[46]`` clock-to-output tables, so the
+miss does not come from the flow's extraction. r18 traced it to ``eco_hop_low_one_out``, a new wire
+0.99 um long on the M2 track next to the flop output, in a gap that the routing blocks leave beside
+the supply rail's M1 to M2 vias. Three further attempts aimed at that gap. Each ran
+``flow/igr_lane/eco.tcl`` with one change, from the r16 lane, on 4 threads into a scratch folder,
+wrote the flow's SS and FF views with ``flow/igr_lane/views.tcl`` and was judged with
+``scripts/compare_arcs.py`` against the base lane's views, as ``make eco-arcs`` does. None was
+kept; ``flow/igr_lane/eco.tcl`` is that of r18.
+
+1. Moving the routed wires off the kept wires. After the routed repair, every wire that the
+   routing laid anew (a shape not in the net's wire before the edits were routed) and that ran
+   beside a kept wire was blocked where it lay and its net routed again, for up to three rounds.
+   Counted on either of the next two tracks from 0.05 um on, the rounds did not converge (71, 77,
+   then 167 nets, with overflow on 3 global-route edges) and the trial was stopped. Counted on the
+   next track from 0.3 um and on the second from 2 um, they converged (27, 17, 15, then none), but
+   the arcs moved more: 2.46 ps at SS on ``scan_out[0]``, 9 tables over 1 ps (``scan_out[0]``,
+   ``cap_data[37]``, ``cap_ready``), and 1.24 ps at FF. The final DEF differs from the base lane's
+   in 92 base nets, against 65 in r18; among the 27 more are kept nets (``cap_data[69]``,
+   ``cap_data[75]``, ``cap_data[81]``, ``clknet_leaf_72_clk_core``), which the router moved while it
+   routed the blocked nets again.
+2. The same with each block drawn along the wire's middle line and 0.1 um short of its ends, so
+   that no block came within a spacing of another shape: it converged (27, 17, 13, then none) and
+   moved 2.50 ps at SS (25 tables, ``scan_out[0]``, ``cap_data[1]``, ``[6]``, ``[37]``, ``[39]``,
+   ``[86]``, ``cap_ready``) and 1.26 ps at FF, with 94 base nets changed.
+3. A non-default rule with twice the spacing on M2 to M6 for the 94 edited nets, so that none of
+   their wires can take the next track of another wire, with the blocks of r18 in place: global
+   routing of the edits overflowed on 43 edges, 537 base nets changed, and the arcs moved by up to
+   10.96 ps at SS (198 tables) and 14.40 ps at FF.
+
+Each remedy that routes again near the port paths lets the router move kept wires too, which costs
+more than the one neighbour that it removes. The row ``eco-arcs`` in signoff/pending carries these
+figures.
+
+The ECO top's sign-off
+======================
+
+The ECO top's run with the ECO lane's sign-off views started at 11:47 after the top's, and its
+result is recorded in a later commit.
