@@ -1172,6 +1172,10 @@ Risks
    * - the flow's extraction of the top's trunk is faster than sign-off's
      - hold into the lanes repaired with 15 ps more, and judged by flat timing on sign-off's
        parasitics
+   * - sign-off's extraction gives the lane's nets 14.5% less capacitance than the flow's at the
+       median net (run r22), so the flow's lane views were up to 6.64 ps optimistic at SS
+     - the top's layout stages read the flow's views; the top's sign-off and the hand-off read
+       views written from the lane run's parasitics, checked against the routed lane (run r23)
 
 The unit cell counts in this plan are measured on the netlists named beside them. The other
 measured figures (outlines, slack, insertion delay, skew, power, IR drop, the Vt mix, chain lengths
