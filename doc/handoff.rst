@@ -84,7 +84,7 @@ Port timing check
 ``make handoff`` reads each view back into a timing session and compares it with the routed top,
 with its lanes and sign-off's parasitics, at the same corner. Both sessions use the view's
 constraints with the port delays counted from the clock edge. The check compares the worst setup
-and hold slack of every input and output port (996 figures a corner) and fails when any differs by
+and hold slack of every input and output port (988 figures a corner) and fails when any differs by
 more than 2 ps or is timed in one session only. The script ``scripts/check_views.py`` is seen to fail
 on ``tests/cases/views_bad``, a view of the wrong corner with one port missing.
 

@@ -146,5 +146,52 @@ figures.
 The ECO top's sign-off
 ======================
 
-The ECO top's run with the ECO lane's sign-off views started at 11:47 after the top's, and its
-result is recorded in a later commit.
+``signoff run signoff/igr_top_eco.toml -j 11 --record`` followed the top's run (11:47 to 13:56,
+128 minutes) on the r19 top layout with the r18 ECO lanes and the ECO lane's sign-off views:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 4449 s
+    PASS  routing      6 of 6 items passed, 7681 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_codeword_cycles=136 bench_fec_latency_cycles=176 synth_cells=38955 die_area_um2=1.8633e+05
+      core_area_um2=1.8426e+05 cell_area_um2=7545.1 wire_length_um=6.2857e+05 power_mw=407.11 period_ns=0.6896
+      setup_slack_ns=0.002233 hold_slack_ns=0.003393 timed_endpoints=45741 exceptions=18 excepted_endpoints=425
+    SIGNOFF PASS igr_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is +2.233 ps on ``rx_data[72]`` to ``u_lane1/rx_data[32]`` (r20: +2.655 ps through the
+flow's views), hold at FF +3.393 ps on ``trig_in``, power 407.11 mW and IR drop 1.61% and 1.81%
+(estimates). Its levels check found the ECO lane's r21 run PASS on the same GDS and RTL.
+
+With this run, the build folder of the clean clone holds a SIGNOFF PASS for each of the four
+configurations on the layouts of commit b870624: igr_lane and igr_lane_eco from r21 (``make
+signoff SIGNOFF_FLAGS=--release`` at aa98271, whose inputs these layouts repeat byte for byte),
+igr_top and igr_top_eco from r23 (``--record``). The two tops were not run with the release bars
+after the change: their record check would compare the new setup figures with the release's.
+
+.. list-table:: Sign-off runs in the clean clone's build folder after r23
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+     - setup at SS, hold at FF
+   * - igr_lane
+     - r21, ``--release``
+     - SIGNOFF PASS, 29 checks
+     - +5.5 ps, +11.9 ps
+   * - igr_top
+     - r23, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - +2.2 ps, +3.4 ps
+   * - igr_lane_eco
+     - r21, ``--release``
+     - SIGNOFF PASS, 30 checks
+     - +8.0 ps, +11.9 ps
+   * - igr_top_eco
+     - r23, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - +2.2 ps, +3.4 ps
+
+The ECO top's views, written from the new lane views and the ECO top run's parasitics, match the
+routed top within 0.92 ps at every port (988 figures a corner, as in r20).

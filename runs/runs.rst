@@ -326,11 +326,11 @@ Runs
      - as r21
      - as r21
    * - r23
-     - top with the lane's sign-off views, ECO lane trials
-     - sign-off of the r19 top, SIGNOFF PASS
-     - +2.2 ps top (sign-off)
+     - top and ECO top with the lanes' sign-off views, ECO lane trials
+     - sign-off of the r19 top in both revisions, SIGNOFF PASS
+     - +2.2 ps top, +2.2 ps ECO top (sign-off)
      - 0
-     - +3.4 ps top (sign-off)
+     - +3.4 ps top, +3.4 ps ECO top (sign-off)
      - not routed again
      - not routed again
      - as r21

@@ -52,8 +52,8 @@ igr_top_eco,exceptions,18
 igr_top_eco,hold_slack_ns,0.003393
 igr_top_eco,max_delays_ns,0.6896
 igr_top_eco,period_ns,0.6896
-igr_top_eco,power_mw,407.108
-igr_top_eco,setup_slack_ns,0.002655
+igr_top_eco,power_mw,407.105
+igr_top_eco,setup_slack_ns,0.002233
 igr_top_eco,synth_cells,38955
 igr_top_eco,timed_endpoints,45741
 igr_top_eco,wire_length_um,628566
