@@ -192,7 +192,7 @@ the commit (``git rev-parse HEAD`` and whether the tree was clean), the sign-off
 checks of the top and the lane. It also gives the FEC latency and codeword cycles of each sign-off run's bench, measured in
 the sustained workload run among others.
 
-.. list-table:: Sign-off runs and bench figures in the last ``make handoff``
+.. list-table:: Sign-off runs and bench figures of ``make handoff`` in run r23
    :header-rows: 1
 
    * - revision
@@ -202,28 +202,28 @@ the sustained workload run among others.
      - codeword cycles
    * - base
      - ``igr_lane``
-     - PASS (r07)
+     - PASS (r21)
      - 176
      - 136
    * - base
      - ``igr_top``
-     - OPEN (r09)
+     - PASS (r23)
      - 176
      - 136
    * - ECO
      - ``igr_lane``
-     - OPEN (r08)
+     - PASS (r21)
      - 176
      - 136
    * - ECO
      - ``igr_top``
-     - FAIL (r10)
+     - PASS (r23)
      - 176
      - 136
 
 The specification allows 181 cycles of FEC latency and one codeword every 136 valid cycles. The
-ECO top's run fails on setup at SS (-21.2 ps on rx paths into lanes 1 and 2), and its views carry
-that layout as it stands.
+checksums of both revisions' files are in the record of run r23.
 
-On copies of these runs' databases, ``make handoff`` took 2.5 minutes on 4 threads for both
-revisions.
+In run r23, with the lane views and the top views already written, ``make handoff`` took 39 s for
+both revisions. Writing the ECO top's views and their check took 47 s on 4 threads in the same
+build.

@@ -195,3 +195,71 @@ after the change: their record check would compare the new setup figures with th
 
 The ECO top's views, written from the new lane views and the ECO top run's parasitics, match the
 routed top within 0.92 ps at every port (988 figures a corner, as in r20).
+
+Hand-off of both revisions
+==========================
+
+The clean clone was moved to commit 4947a28, whose changes after b870624 are documents and
+runs/signoff.csv, with a clean tree, and ``make handoff`` ran there in 39 s: it wrote the lane's sign-off views'
+check, the top's views for both revisions and their checks, gathered
+``build/handoff/base`` and ``build/handoff/eco`` (22 files each, every layout, GDS and lane view
+held to the checksum that its sign-off run recorded) and saw the bad case fail. Both manifests
+name commit 4947a28 with a clean tree and SIGNOFF PASS reports for both levels: igr_lane and
+igr_top (base), igr_lane_eco and igr_top_eco (ECO), with 176 cycles of FEC latency and a codeword
+every 136 cycles in each run's bench. The views of each top match the routed top within 0.92 ps
+at every port and each lane's sign-off views match the routed lane within 0.01 ps of optimism.
+
+The top's SPEF files differ from those of r21 only in the ``*DATE`` line that sign-off's
+extraction writes; the rest is byte for byte that of the main build's r19 run. The lane's and the
+top's Liberty views are new, since the lane's are now timed on sign-off's parasitics. Base
+revision::
+
+    7bb53233e87e1fd930d9b482ef4d73d9a836a1a41fad78ea0ce41afa1c362271  igr_lane.gds
+    7fe582a9b01abcce557345184248e7b65a79050da694bab0bd4fa6c688702150  igr_lane_SS.spef
+    7fe582a9b01abcce557345184248e7b65a79050da694bab0bd4fa6c688702150  igr_lane_TT.spef
+    7fe582a9b01abcce557345184248e7b65a79050da694bab0bd4fa6c688702150  igr_lane_FF.spef
+    ca34463a2767532e3b776d8df30697ddb6959b7c7e877467f6fdbad497dcf980  igr_lane.func.sdc
+    f318e4b34edccd101d8f91b5487a0fd13d940f717de0c651a6fdb294fe76ef5c  igr_lane.shift.sdc
+    0bfa8194d65a80339f93f72a9a0f4e4d68b2b7ebfdc34af9e588caf9f809ef5a  igr_top.gds
+    b73a5eba2cc544443d5495cf1ff1691b9006cbac25e200f501a3302d3bf54d16  igr_top_SS.spef
+    b73a5eba2cc544443d5495cf1ff1691b9006cbac25e200f501a3302d3bf54d16  igr_top_TT.spef
+    b73a5eba2cc544443d5495cf1ff1691b9006cbac25e200f501a3302d3bf54d16  igr_top_FF.spef
+    1d9bc38bf7761054012aa97609d0479c1be7997e6a2b017f3338a6b6b88ce353  igr_top.func.sdc
+    68cba8f20400c7ff1868e92b4b84ec5000da37a796d6992e67a24a97ce48d34c  igr_top.shift.sdc
+    e9afcc5377fc9252214379f199176b4224d9d87f6e4ab7bb321243f6a9639305  igr_lane.lef
+    6dcad5591c51850c8a62a8d36aaf1473fd5b173db504c57874e6cab602600a56  igr_lane.v
+    102df2559f398bef0c3fc09ed1f1aade4c8a62cc128acb04ff071233ea1d8db5  igr_lane_SS.lib
+    bdb4042cc051136306b644c411ead1ea3dedc89a255a8726980c7e7ef01c4522  igr_lane_TT.lib
+    a07a7986b657c15ffde87603f6c78db4da47211be53224d6637c99425190264d  igr_lane_FF.lib
+    1fa241c42fa9ca611d3128f5a9e84f3b1dea9ba983f9bd673e56c4f1880aa9ef  igr_top.lef
+    7d306621f22d93562ee5a0b4f5ef7a9eceb20a8ab99f4067190b5e863da17807  igr_top.v
+    5fb5771d56f8f5a2127ba46c2d7222ad3e9cb18e907c81b1abab652840dee6d1  igr_top_SS.lib
+    48ff16254caa505d4eb2932a0bde067ab55d02585c16e10a48ca9b4eb6652f0d  igr_top_TT.lib
+    3185d72a11f9b6c5e13fdb7f8aba715613d40f657eafb34aa72a6d23be949049  igr_top_FF.lib
+
+ECO revision::
+
+    9cce2150381ca4895801d6edd1aaaeb995b7547cc498d71ac5cd19b180cfdc46  igr_lane.gds
+    1f6a06ebcd5cb14728d142d52a8ba08aae79a819f3a45d02e0816ee9e152f6af  igr_lane_SS.spef
+    1f6a06ebcd5cb14728d142d52a8ba08aae79a819f3a45d02e0816ee9e152f6af  igr_lane_TT.spef
+    1f6a06ebcd5cb14728d142d52a8ba08aae79a819f3a45d02e0816ee9e152f6af  igr_lane_FF.spef
+    ca34463a2767532e3b776d8df30697ddb6959b7c7e877467f6fdbad497dcf980  igr_lane.func.sdc
+    f318e4b34edccd101d8f91b5487a0fd13d940f717de0c651a6fdb294fe76ef5c  igr_lane.shift.sdc
+    6f04881b23acca960c30dc277ebad4b812d2696ef8ed46c8872b1c2e911c91f3  igr_top.gds
+    32add694d31e7fa00fe0decad652be76a8a89a929e63c83dcbad1ecc825302bc  igr_top_SS.spef
+    32add694d31e7fa00fe0decad652be76a8a89a929e63c83dcbad1ecc825302bc  igr_top_TT.spef
+    32add694d31e7fa00fe0decad652be76a8a89a929e63c83dcbad1ecc825302bc  igr_top_FF.spef
+    1d9bc38bf7761054012aa97609d0479c1be7997e6a2b017f3338a6b6b88ce353  igr_top.func.sdc
+    68cba8f20400c7ff1868e92b4b84ec5000da37a796d6992e67a24a97ce48d34c  igr_top.shift.sdc
+    e9afcc5377fc9252214379f199176b4224d9d87f6e4ab7bb321243f6a9639305  igr_lane.lef
+    a7c857d73c3a1566a0562352e8f05c936b4867b4eb9fb271046d771b8f7a02b2  igr_lane.v
+    2bea858e0f51255e1589dbcdbd9f3426905148a7ca1fb934a54a84dc401223a6  igr_lane_SS.lib
+    498cbc7b3eaf220887a8c06c3bca11c91cb028e973879435c9eabd76ca789f1e  igr_lane_TT.lib
+    ded84a1011c8a6cd6909672de9e21aa1e2a4953f5da0497f7f6e2d0d713e269b  igr_lane_FF.lib
+    1fa241c42fa9ca611d3128f5a9e84f3b1dea9ba983f9bd673e56c4f1880aa9ef  igr_top.lef
+    7d306621f22d93562ee5a0b4f5ef7a9eceb20a8ab99f4067190b5e863da17807  igr_top.v
+    9fcc90f7aa3a1cf63ffe13db5bcb60eed15396ff625914402983777ea6d614c2  igr_top_SS.lib
+    26e8e6d5306d3ecff47a5ab81946307301ab49ac872d6be3c946bfdfcb3c4357  igr_top_TT.lib
+    6f81a1fd935c87aa1ef22371d98efc81a61ecaeb5dff9a47328798d7edeb2276  igr_top_FF.lib
+
+.. image:: img/top_final_small.png
