@@ -262,4 +262,60 @@ ECO revision::
     26e8e6d5306d3ecff47a5ab81946307301ab49ac872d6be3c946bfdfcb3c4357  igr_top_TT.lib
     6f81a1fd935c87aa1ef22371d98efc81a61ecaeb5dff9a47328798d7edeb2276  igr_top_FF.lib
 
+More draws of DRC windows
+=========================
+
+Sign-off's DRC deck runs on a sample of windows, and ``--seed`` draws others. Beside the hand-off,
+on the same layouts in the clean clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - result
+   * - lane
+     - ``signoff run signoff/igr_lane.toml --only drc --seed 3 -j 3``
+     - PASS, 58 of 289 windows, 21 minutes
+   * - ECO lane
+     - ``signoff run signoff/igr_lane_eco.toml --only drc --seed 2 -j 3``
+     - PASS, 58 of 289 windows, 20 minutes
+   * - top
+     - ``signoff run signoff/igr_top.toml --only drc --seed 3 -j 8``
+     - PASS, 378 of 1,890 windows, 53 minutes
+
+These are partial runs (SIGNOFF PARTIAL) and sign nothing off. To count how many windows the draws
+have judged together, a scratch script of the layout viewer's Python module took the centre of
+each window's clipped GDS (the median centre of its layers' extents, leaving out layers wider than
+20 um) and compared them between the draws. The command itself does not report which windows it
+drew, so these counts are that script's, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws
+     - windows of each draw
+     - shared between draws
+     - distinct windows judged
+   * - lane
+     - whole run (r21), seed 2 (r22), seed 3
+     - 58, 58, 58
+     - 18, 18, 13
+     - 129 of 289
+   * - ECO lane
+     - whole run (r21), seed 2
+     - 58, 58
+     - 19
+     - 97 of 289
+   * - top
+     - whole run (r23), seed 2 (r22), seed 3
+     - 378, 378, 378
+     - 207, 215, 201
+     - 685 of 1,890
+
+The draws share many windows, the top's most, so further seeds add fewer new windows each; the
+lane edges that the widened pin openings concern (Known weaknesses in the README) were not counted
+apart.
+
 .. image:: img/top_final_small.png

@@ -326,7 +326,7 @@ Runs
      - as r21
      - as r21
    * - r23
-     - top and ECO top with the lanes' sign-off views, ECO lane trials
+     - top and ECO top with the lanes' sign-off views, ECO lane trials, DRC draws
      - sign-off of the r19 top in both revisions, SIGNOFF PASS
      - +2.2 ps top, +2.2 ps ECO top (sign-off)
      - 0
