@@ -285,10 +285,11 @@ on the same layouts in the clean clone:
      - PASS, 378 of 1,890 windows, 53 minutes
 
 These are partial runs (SIGNOFF PARTIAL) and sign nothing off. To count how many windows the draws
-have judged together, a scratch script of the layout viewer's Python module took the centre of
-each window's clipped GDS (the median centre of its layers' extents, leaving out layers wider than
-20 um) and compared them between the draws. The command itself does not report which windows it
-drew, so these counts are that script's, not sign-off's:
+have judged together, ``scripts/drc_windows.py`` (with the layout viewer's Python module) took the
+centre of each window's clipped GDS (the median centre of its layers' extents, leaving out layers
+wider than 20 um) and compared them between the draws. The command itself does not report which
+windows it drew, so these counts are that script's, not sign-off's; it is a measurement, and it
+stops on a folder without window clips:
 
 .. list-table::
    :header-rows: 1
