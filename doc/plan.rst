@@ -357,6 +357,10 @@ a locked lane its alignment. The ECO's threshold mark is never a lock failure. S
 consecutive invalid input cycles also end the lock, which aborts an open frame and lets the
 watermark follow the counter again.
 
+The decoder reports a codeword's failure and status at fixed ages from its first word, whatever
+the span of its words. The lock therefore follows each codeword from its first word, and charges
+a failure to the codeword whose syndromes the decoder announced last.
+
 Timestamps
 ==========
 
@@ -1127,6 +1131,13 @@ that needs it, and leaves the outlines as they are.
        register under its own name and moves none (run r15). With the packed flags it proves
        all of them, so the merge needs no entry as retimed registers.
      - none in function, the same 10,699 top flops
+   * - the lock opens a codeword's entry at its first word, and the decoder's ``syndrome_pulse``
+       tells the lock which entry a fail pulse belongs to
+     - a pause of ``rx_valid`` of more than about 170 cycles inside a codeword gave its fail pulse
+       to the previous codeword's entry, and above about 305 cycles its status came while no
+       entry existed. Every later verdict then used the previous codeword's flags until a core
+       reset.
+     - one lane flop more
 
 Functional ECO
 ==============

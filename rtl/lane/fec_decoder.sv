@@ -17,6 +17,7 @@ module fec_decoder
   output logic [4:0]  stat_corrected,
   output logic        stat_marked,
   output logic        stat_root_miss,
+  output logic        syndrome_pulse,
   output logic        fail_pulse,
   output logic        root_miss_pulse,
   output logic [7:0]  lat_last,
@@ -75,6 +76,8 @@ module fec_decoder
     .syndrome_gap_failed (syndrome_gap_failed),
     .syndromes           (syndromes)
   );
+
+  assign syndrome_pulse = syndrome_due;
 
   fec_ribm u_ribm (
     .clk_core         (clk_core),

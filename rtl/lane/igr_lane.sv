@@ -57,6 +57,7 @@ module igr_lane
   logic [4:0]             stat_corrected;
   logic                   stat_marked;
   logic                   stat_root_miss;
+  logic                   syndrome_pulse;
   logic                   fail_pulse;
   logic [7:0]             latency_last;
   logic [7:0]             latency_max;
@@ -146,6 +147,7 @@ module igr_lane
     .fec_data       (fec_in_data),
     .fec_first      (fec_in_first),
     .fec_side       (fec_in_side),
+    .syndrome_pulse (syndrome_pulse),
     .fail_pulse     (fail_pulse),
     .stat_valid     (stat_valid),
     .stat_root_miss (stat_root_miss),
@@ -170,6 +172,7 @@ module igr_lane
     .stat_corrected  (stat_corrected),
     .stat_marked     (stat_marked),
     .stat_root_miss  (stat_root_miss),
+    .syndrome_pulse  (syndrome_pulse),
     .fail_pulse      (fail_pulse),
     /* verilator lint_off PINCONNECTEMPTY */
     .root_miss_pulse (),

@@ -16,6 +16,7 @@ module lane_lock
   output logic        fec_side,
 
   // Decoder feedback
+  input  logic        syndrome_pulse,
   input  logic        fail_pulse,
   input  logic        stat_valid,
   input  logic        stat_root_miss,
@@ -35,7 +36,6 @@ module lane_lock
   logic        word_first;
   logic        word_last;
   logic        word_skipped;
-  logic        current_in_progress;
 
   logic [1:0]  good_count;
   logic [1:0]  fail_count;
@@ -46,8 +46,9 @@ module lane_lock
   logic [TRACK_DEPTH-1:0] track_failed;
   logic [1:0]  track_head;
   logic [1:0]  track_tail;
+  logic [1:0]  track_started;
   logic [2:0]  track_count;
-  logic [1:0]  track_newest;
+  logic [1:0]  track_decoding;
   logic        track_push;
   logic        track_pop;
 
@@ -89,30 +90,26 @@ module lane_lock
     end
   end
 
-  // Mark codewords started with the present alignment
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      current_in_progress <= 1'b0;
-    end else if (slip) begin
-      current_in_progress <= 1'b0;
-    end else if (word_first) begin
-      current_in_progress <= 1'b1;
-    end
-  end
-
-  // Track codewords from their last word in to their status out
-  assign track_push = word_last;
+  // Track codewords from their first word in to their status out
+  // The decoder announces a codeword's syndromes, fail pulse and status at fixed ages from its
+  // first word, whatever the span of its words. Entries therefore open at the first word, and a
+  // fail pulse belongs to the entry whose syndromes were announced last.
+  assign track_push = word_first;
   assign track_pop = stat_valid && (track_count != 3'd0);
-  assign track_newest = track_tail - 2'd1;
+  assign track_decoding = track_started - 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       track_head <= 2'd0;
       track_tail <= 2'd0;
+      track_started <= 2'd0;
       track_count <= 3'd0;
     end else begin
       if (track_push) begin
         track_tail <= track_tail + 2'd1;
+      end
+      if (syndrome_pulse) begin
+        track_started <= track_started + 2'd1;
       end
       if (track_pop) begin
         track_head <= track_head + 2'd1;
@@ -121,7 +118,7 @@ module lane_lock
     end
   end
 
-  // The array run of a codeword ends before the next codeword is complete, so a failure belongs to the newest entry
+  // Flag entries of the present alignment and their decode failures
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       track_current <= '0;
@@ -131,12 +128,12 @@ module lane_lock
         if (slip) begin
           track_current[i] <= 1'b0;
         end
-        if (fail_pulse && (track_count != 3'd0) && (2'(i) == track_newest)) begin
+        if (fail_pulse && (2'(i) == track_decoding)) begin
           track_failed[i] <= 1'b1;
         end
       end
       if (track_push) begin
-        track_current[track_tail] <= current_in_progress && !slip;
+        track_current[track_tail] <= !slip;
         track_failed[track_tail] <= 1'b0;
       end
     end
@@ -150,7 +147,7 @@ module lane_lock
   assign verdict_failed = head_failed || stat_root_miss;
 
   assign hunting_slip = !locked && (
-      (fail_pulse && (track_count != 3'd0) && track_current[track_newest])
+      (fail_pulse && track_current[track_decoding])
     || (verdict_valid && stat_root_miss));
   assign locked_slip = locked && verdict_valid && verdict_failed
                     && (fail_count == 2'(FAILS_TO_SLIP - 1));
@@ -243,6 +240,7 @@ module lane_lock
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(track_push && track_count == 3'(TRACK_DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(stat_valid && track_count == 3'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(syndrome_pulse && track_started == track_tail));
 `endif
 
 endmodule
