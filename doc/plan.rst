@@ -353,7 +353,8 @@ The lock hunts by slipping one valid word on each failure of a codeword decoded 
 alignment, and locks after three consecutive good codewords. Once locked, it slips and goes back
 to hunting only after three consecutive true decode failures (a mark by the length or degree
 rule, a mark by the gap rule, or a root miss). One uncorrectable codeword therefore never costs
-a locked lane its alignment. The ECO's threshold mark is never a lock failure. Sixteen
+a locked lane its alignment. The ECO's threshold mark is not a lock failure in itself, but a
+threshold-marked codeword whose Chien search finds fewer than L roots is a root miss. Sixteen
 consecutive invalid input cycles also end the lock, which aborts an open frame and lets the
 watermark follow the counter again.
 
@@ -1138,6 +1139,13 @@ that needs it, and leaves the outlines as they are.
        entry existed. Every later verdict then used the previous codeword's flags until a core
        reset.
      - one lane flop more
+   * - ``fec_ribm`` carries the decode-failure flag beside the mark through ``fec_chien`` to the
+       root-miss test of ``fec_forney``, and the capture records a codeword that is both marked
+       and short of roots as marked
+     - in the ECO revision a threshold-marked codeword was never a root miss, so a lane that lost
+       its alignment at a threshold below 15 never failed, never slipped and stayed locked on the
+       wrong boundary. In the base revision the flag equals the mark.
+     - three lane flops more, kept beside the mark's
 
 Functional ECO
 ==============
@@ -1145,7 +1153,8 @@ Functional ECO
 After netlist freeze the lane receives degree-threshold marking. A codeword whose locator degree
 exceeds the 4-bit ``DEG_THRESHOLD`` (reset value 15, which turns it off) skips its correction, gets
 its sync headers corrupted and is counted as uncorrectable, exactly like the existing marks. The
-threshold mark is never a lock failure. The change adds a 4-bit register at the reserved lane
+threshold mark is not a lock failure in itself, but a root miss in a threshold-marked codeword is.
+The change adds a 4-bit register at the reserved lane
 address, a compare of L against it and an OR into the existing mark signal beside ``fec_ribm``,
 about 60 gates and 4 flops. ``LANE_ID_REV`` reads 0x1A4E_0002 in the ECO revision.
 

@@ -3,10 +3,15 @@ Degree-threshold revision
 
 The ECO revision of the lane marks every codeword whose error-locator length L is above a
 programmable threshold. Such a codeword is passed uncorrected, the sync headers of its 257b blocks
-are corrupted so that a frame open across it aborts, and it is counted in ``CW_UNCORRECTABLE``. A
-threshold mark is not a decode failure, so the lock neither slips on it nor counts it towards loss
-of lock. At the reset value of 15 the threshold marks nothing, because an L above 15 is already a
-decode failure.
+are corrupted so that a frame open across it aborts, and it is counted in ``CW_UNCORRECTABLE``. At
+the reset value of 15 the threshold marks nothing, because an L above 15 is already a decode
+failure.
+
+A threshold mark of the ECO revision is not a failure in itself, but a threshold-marked codeword
+whose Chien search finds fewer than L roots is a root miss for the lock. A codeword is good for the
+lock when it is not a failure. A threshold-marked codeword has the status marked (FEC status 2)
+whether or not its Chien search misses roots. It is counted once in ``CW_UNCORRECTABLE``, never in
+``CW_CORRECTED``, and adds nothing to ``SYMBOLS_CORRECTED``.
 
 The RTL in ``rtl/`` stays the frozen base revision. The change is held in ``deg_threshold.patch``,
 and make applies it to a copy.
@@ -49,8 +54,10 @@ Change to the RTL
    * - ``fec_ribm.sv``
      - compare of ``bm_length`` against the threshold, ORed into ``codeword_mark`` only
 
-``fail_pulse`` still carries ``decode_failure`` alone, so the lock decision is unchanged. The lane
-ports and the top are not touched.
+``fail_pulse``, and the failure flag that ``fec_ribm`` carries beside the mark to the root-miss test
+in ``fec_forney``, still follow ``decode_failure`` alone. The root-miss test therefore also judges
+threshold-marked codewords, while the patch changes only the mark. The lane ports and the top are
+not touched.
 
 Building and testing
 --------------------

@@ -8,7 +8,7 @@
    output logic        out_valid,
    output logic [39:0] out_data,
    output logic        out_first,
-@@ -82,6 +83,7 @@
+@@ -87,6 +88,7 @@
      .start            (syndrome_due),
      .start_gap_failed (syndrome_gap_failed),
      .syndromes        (syndromes),
@@ -26,7 +26,7 @@
    output logic                            result_valid,
    output logic [T_CORRECT:0][9:0]         locator,
    output logic [T_CORRECT-1:0][9:0]       evaluator,
-@@ -47,6 +48,7 @@
+@@ -48,6 +49,7 @@
    logic       length_exceeded;
    logic       degree_mismatch;
    logic       decode_failure;
@@ -34,7 +34,7 @@
    logic       codeword_mark;
  
    // Processing cells
-@@ -169,7 +171,8 @@
+@@ -172,7 +174,8 @@
    assign length_exceeded = bm_length > 5'(T_CORRECT);
    assign degree_mismatch = {1'b0, locator_degree} != bm_length;
    assign decode_failure = gap_failed | length_exceeded | degree_mismatch;
@@ -46,7 +46,7 @@
      if (!rst_n) begin
 --- a/rtl/lane/igr_lane.sv
 +++ b/rtl/lane/igr_lane.sv
-@@ -104,6 +104,7 @@
+@@ -105,6 +105,7 @@
    logic [MATCH_TERMS-1:0] filter_select;
    logic                   filter_all;
    logic                   filter_aborted;
@@ -54,7 +54,7 @@
    logic                   frame_good;
    logic                   frame_dropped;
    logic [3:0]             ram_ce;
-@@ -161,6 +162,7 @@
+@@ -163,6 +164,7 @@
      .in_data         (fec_in_data),
      .in_first        (fec_in_first),
      .in_side         (fec_in_side),
@@ -62,7 +62,7 @@
      .out_valid       (fec_out_valid),
      .out_data        (fec_out_data),
      .out_first       (fec_out_first),
-@@ -317,6 +319,7 @@
+@@ -320,6 +322,7 @@
      .filter_select    (filter_select),
      .filter_all       (filter_all),
      .filter_aborted   (filter_aborted),

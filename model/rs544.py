@@ -52,7 +52,8 @@ class DecodeStatus(NamedTuple):
 
     corrected: number of symbols corrected (Chien roots found), 0 if marked.
     marked:    the codeword is passed uncorrected.
-    root_miss: not marked, but fewer Chien roots than L.
+    root_miss: fewer Chien roots than L, in a codeword that did not fail
+               (one marked by the degree threshold alone included).
     length:    final value of the length register L.
     failed:    marked by a decode failure or the gap rule (the lock's
                failure feedback), as opposed to the degree threshold alone.
@@ -148,9 +149,9 @@ def decode(received_symbols, gap_failed=False, degree_threshold=T):
     degree = locator_degree(locator)
     failed = gap_failed or length > T or degree != length
     marked = failed or length > degree_threshold
-    if marked:
+    if failed:
         return list(received_symbols), DecodeStatus(0, True, False, length,
-                                                    failed, degree)
+                                                    True, degree)
     corrected = list(received_symbols)
     roots = 0
     for index in range(N):
@@ -171,6 +172,9 @@ def decode(received_symbols, gap_failed=False, degree_threshold=T):
         corrected[index] ^= gf.mul(numerator, gf.power(odd, 1022))
         roots += 1
     root_miss = roots != length
+    if marked:
+        return list(received_symbols), DecodeStatus(0, True, root_miss, length,
+                                                    False, degree)
     return corrected, DecodeStatus(roots, False, root_miss, length, False,
                                    degree)
 

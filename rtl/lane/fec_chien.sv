@@ -9,11 +9,13 @@ module fec_chien
   input  logic [T_CORRECT:0][9:0]     locator,
   input  logic [T_CORRECT-1:0][9:0]   evaluator,
   input  logic                        marked,
+  input  logic                        failed,
   input  logic [4:0]                  length,
   output logic                        eval_valid,
   output logic                        eval_first,
   output logic                        eval_last,
   output logic                        eval_marked,
+  output logic                        eval_failed,
   output logic [4:0]                  eval_length,
   output logic [WORD_SYMBOLS-1:0][9:0] eval_even,
   output logic [WORD_SYMBOLS-1:0][9:0] eval_odd,
@@ -116,12 +118,14 @@ module fec_chien
       eval_first <= 1'b0;
       eval_last <= 1'b0;
       eval_marked <= 1'b0;
+      eval_failed <= 1'b0;
       eval_length <= 5'd0;
     end else begin
       eval_valid <= active;
       eval_first <= active & (index == 8'd0);
       eval_last <= active & (index == 8'(CW_WORDS - 1));
       eval_marked <= marked;
+      eval_failed <= failed;
       eval_length <= sweep_length;
       if (load) begin
         active <= 1'b1;

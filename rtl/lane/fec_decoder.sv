@@ -39,12 +39,14 @@ module fec_decoder
   logic [T_CORRECT:0][9:0]      locator;
   logic [T_CORRECT-1:0][9:0]    evaluator;
   logic                         result_mark;
+  logic                         result_failed;
   logic [4:0]                   bm_length;
 
   logic                          eval_valid;
   logic                          eval_first;
   logic                          eval_last;
   logic                          eval_marked;
+  logic                          eval_failed;
   logic [4:0]                    eval_length;
   logic [WORD_SYMBOLS-1:0][9:0]  eval_even;
   logic [WORD_SYMBOLS-1:0][9:0]  eval_odd;
@@ -89,6 +91,7 @@ module fec_decoder
     .locator          (locator),
     .evaluator        (evaluator),
     .result_mark      (result_mark),
+    .result_failed    (result_failed),
     .fail_pulse       (fail_pulse),
     .bm_length        (bm_length)
   );
@@ -100,11 +103,13 @@ module fec_decoder
     .locator     (locator),
     .evaluator   (evaluator),
     .marked      (result_mark),
+    .failed      (result_failed),
     .length      (bm_length),
     .eval_valid  (eval_valid),
     .eval_first  (eval_first),
     .eval_last   (eval_last),
     .eval_marked (eval_marked),
+    .eval_failed (eval_failed),
     .eval_length (eval_length),
     .eval_even   (eval_even),
     .eval_odd    (eval_odd),
@@ -137,6 +142,7 @@ module fec_decoder
     .eval_first      (eval_first),
     .eval_last       (eval_last),
     .eval_marked     (eval_marked),
+    .eval_failed     (eval_failed),
     .eval_length     (eval_length),
     .eval_even       (eval_even),
     .eval_odd        (eval_odd),

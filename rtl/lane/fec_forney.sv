@@ -9,6 +9,7 @@ module fec_forney
   input  logic                         eval_first,
   input  logic                         eval_last,
   input  logic                         eval_marked,
+  input  logic                         eval_failed,
   input  logic [4:0]                   eval_length,
   input  logic [WORD_SYMBOLS-1:0][9:0] eval_even,
   input  logic [WORD_SYMBOLS-1:0][9:0] eval_odd,
@@ -39,6 +40,7 @@ module fec_forney
   logic [3:1] stage_valid;
   logic [3:1] stage_first;
   logic [3:1] stage_marked;
+  logic       stage_failed;
   logic       stage_last;
   logic [4:0] stage_length;
 
@@ -106,6 +108,7 @@ module fec_forney
       stage_valid <= 3'b000;
       stage_first <= 3'b000;
       stage_marked <= 3'b000;
+      stage_failed <= 1'b0;
       stage_last <= 1'b0;
       stage_length <= 5'd0;
       error_first <= 1'b0;
@@ -114,6 +117,7 @@ module fec_forney
       stage_valid <= {stage_valid[2:1], eval_valid};
       stage_first <= {stage_first[2:1], eval_first};
       stage_marked <= {stage_marked[2:1], eval_marked};
+      stage_failed <= eval_failed;
       stage_last <= eval_last;
       stage_length <= eval_length;
       error_first <= stage_valid[3] & stage_first[3];
@@ -129,8 +133,9 @@ module fec_forney
     end
   end
 
+  // A decode failure already went to the lock as a fail pulse, so only other codewords can miss roots
   assign root_total = (stage_first[1] ? 5'd0 : root_count) + 5'(root_sum);
-  assign root_missed = ~stage_marked[1] & (root_total != stage_length);
+  assign root_missed = ~stage_failed & (root_total != stage_length);
 
   always_ff @(posedge clk_core) begin
     if (stage_valid[1]) begin

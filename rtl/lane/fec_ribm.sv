@@ -12,6 +12,7 @@ module fec_ribm
   output logic [T_CORRECT:0][9:0]         locator,
   output logic [T_CORRECT-1:0][9:0]       evaluator,
   output logic                            result_mark,
+  output logic                            result_failed,
   output logic                            fail_pulse,
   output logic [4:0]                      bm_length
 );
@@ -166,6 +167,8 @@ module fec_ribm
   end
 
   // Mark terms; every term skips correction, only decode failures go back to the lock
+  // Carry the failure flag beside the mark, because the root-miss test leaves out decode failures
+  // alone, and the ECO revision marks codewords that did not fail.
   assign length_exceeded = bm_length > 5'(T_CORRECT);
   assign degree_mismatch = {1'b0, locator_degree} != bm_length;
   assign decode_failure = gap_failed | length_exceeded | degree_mismatch;
@@ -174,11 +177,13 @@ module fec_ribm
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       result_mark <= 1'b0;
+      result_failed <= 1'b0;
       fail_pulse <= 1'b0;
     end else begin
       fail_pulse <= result_valid & decode_failure;
       if (result_valid) begin
         result_mark <= codeword_mark;
+        result_failed <= decode_failure;
       end
     end
   end

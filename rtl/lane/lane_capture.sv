@@ -249,11 +249,12 @@ module lane_capture
   logic [47:0]  floor_ts;
 
   // Record codeword status in arrival order
+  // A threshold-marked codeword of the ECO revision can also miss roots, and its status is marked.
   always_comb begin
-    if (stat_root_miss) begin
-      stat_value = FEC_ROOT_MISS;
-    end else if (stat_marked) begin
+    if (stat_marked) begin
       stat_value = FEC_MARKED;
+    end else if (stat_root_miss) begin
+      stat_value = FEC_ROOT_MISS;
     end else if (stat_corrected != 5'd0) begin
       stat_value = FEC_CORRECTED;
     end else begin
