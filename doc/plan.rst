@@ -355,8 +355,8 @@ to hunting only after three consecutive true decode failures (a mark by the leng
 rule, a mark by the gap rule, or a root miss). One uncorrectable codeword therefore never costs
 a locked lane its alignment. The ECO's threshold mark is not a lock failure in itself, but a
 threshold-marked codeword whose Chien search finds fewer than L roots is a root miss. Sixteen
-consecutive invalid input cycles also end the lock, which aborts an open frame and lets the
-watermark follow the counter again.
+consecutive invalid input cycles also end the lock and raise the loss-of-lock flag, in either
+state, which aborts an open frame and lets the watermark follow the counter again.
 
 The decoder reports a codeword's failure and status at fixed ages from its first word, whatever
 the span of its words. The lock therefore follows each codeword from its first word, and charges
@@ -1146,6 +1146,10 @@ that needs it, and leaves the outlines as they are.
        its alignment at a threshold below 15 never failed, never slipped and stayed locked on the
        wrong boundary. In the base revision the flag equals the mark.
      - three lane flops more, kept beside the mark's
+   * - sixteen invalid input cycles raise the loss-of-lock flag also while the lock hunts
+     - a frame open on a hunting lane whose stream stopped was never aborted, and its
+       ``cap_watermark`` held the merge of every lane
+     - none
 
 Functional ECO
 ==============

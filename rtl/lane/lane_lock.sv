@@ -167,9 +167,11 @@ module lane_lock
   assign invalid_timeout = !rx_valid && (invalid_count == 5'(INVALID_TO_LOSE - 1));
 
   // Hunt and lock
+  // An invalid timeout raises the loss-of-lock flag also while hunting, because a frame may be open
+  // on a lane that hunts, and only the flag aborts it and releases the watermark.
   assign gain_lock = !locked && verdict_valid && !verdict_failed
                   && (good_count == 2'(GOOD_TO_LOCK - 1)) && !invalid_timeout;
-  assign lose_lock = locked && (locked_slip || invalid_timeout);
+  assign lose_lock = locked_slip || invalid_timeout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
