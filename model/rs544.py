@@ -52,7 +52,8 @@ class DecodeStatus(NamedTuple):
 
     corrected: number of symbols corrected (Chien roots found), 0 if marked.
     marked:    the codeword is passed uncorrected.
-    root_miss: not marked, but fewer Chien roots than L.
+    root_miss: fewer Chien roots than L, in a codeword that is not marked or
+               that the degree threshold alone marked (a lock failure).
     length:    final value of the length register L.
     failed:    marked by a decode failure or the gap rule (the lock's
                failure feedback), as opposed to the degree threshold alone.
@@ -147,10 +148,26 @@ def decode(received_symbols, gap_failed=False, degree_threshold=T):
     locator, evaluator, length = ribm(syndromes(received_symbols))
     degree = locator_degree(locator)
     failed = gap_failed or length > T or degree != length
-    marked = failed or length > degree_threshold
-    if marked:
+    if failed:
         return list(received_symbols), DecodeStatus(0, True, False, length,
-                                                    failed, degree)
+                                                    True, degree)
+    corrected, roots = chien_forney(received_symbols, locator, evaluator)
+    root_miss = roots != length
+
+    # A threshold mark passes the codeword uncorrected, but its root miss
+    # still counts for the lock
+    if length > degree_threshold:
+        return list(received_symbols), DecodeStatus(0, True, root_miss, length,
+                                                    False, degree)
+    return corrected, DecodeStatus(roots, False, root_miss, length, False,
+                                   degree)
+
+
+def chien_forney(received_symbols, locator, evaluator):
+    """Correct at every root of the locator among the 544 positions.
+
+    Return (corrected symbols, roots found).
+    """
     corrected = list(received_symbols)
     roots = 0
     for index in range(N):
@@ -170,9 +187,7 @@ def decode(received_symbols, gap_failed=False, degree_threshold=T):
             numerator ^= gf.mul(coefficient, gf.power(x, i + PARITY))
         corrected[index] ^= gf.mul(numerator, gf.power(odd, 1022))
         roots += 1
-    root_miss = roots != length
-    return corrected, DecodeStatus(roots, False, root_miss, length, False,
-                                   degree)
+    return corrected, roots
 
 
 def words_from_symbols(symbols):

@@ -321,7 +321,7 @@ def schedule(encoded, gaps=None, errors=None, offset=0, slips=None,
     gaps: {stream word index: invalid cycles before it}
     errors: {codeword index: [(symbol position, xor value), ...]}
     offset: stream words skipped at the start (codeword offset)
-    slips: {stream word index: "drop" | "repeat"}
+    slips: {stream word index: "drop" | "repeat" | extra copies of the word}
     """
     rng = rng or random.Random(7)
     gaps = gaps or {}
@@ -347,7 +347,8 @@ def schedule(encoded, gaps=None, errors=None, offset=0, slips=None,
             continue
         word_cycle[w] = len(cycles)
         cycles.append((1, words[w]))
-        if action == "repeat":
+        copies = 1 if action == "repeat" else action if isinstance(action, int) else 0
+        for _ in range(copies):
             cycles.append((1, words[w]))
     for _ in range(tail_invalid):
         invalid()

@@ -123,6 +123,20 @@ def test_hunting_from_an_offset():
     assert status & 1 and status >> 8 == 3
 
 
+def test_threshold_mark_keeps_root_misses():
+    tx = stream.Transmitter()
+    tx.idle(24 * stream.SLOTS_PER_CODEWORD)
+    encoded = stream.encode(tx)
+    schedule = stream.schedule(encoded, slips={10 * stream.CW_WORDS - 1: "repeat"},
+                               tail_invalid=600)
+    result = lane.run_lane(schedule.cycles, [(900, lane.DEG_THRESHOLD, 4)], revision="eco")
+    shifted = [c for c in result.codewords if c.first_cycle >= 10 * stream.CW_WORDS][:3]
+    assert all(c.status == lane.FEC_MARKED and c.decode.root_miss and not c.failed
+               for c in shifted)
+    status = result.lock_status(max(schedule.word_cycle.values()))
+    assert status & 1 and status >> 8 == 1
+
+
 def test_merge_order_and_ties():
     class Stub:
         def __init__(self, timestamp):
