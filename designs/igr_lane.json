@@ -53,7 +53,10 @@
       "+test=config",
       "+test=match",
       "+test=drops",
-      "+test=reset"
+      "+test=reset",
+      "+test=pause",
+      "+test=pause_twice",
+      "+test=hunt_stop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,7 @@
 
 module igr_lane_tb;
 
-  localparam int RX_DEPTH = 32768;
+  localparam int RX_DEPTH = 65536;
   localparam int LINE_DEPTH = 4096;
   localparam int RING_DEPTH = 1024;
   localparam int SETUP_WORDS = 24;

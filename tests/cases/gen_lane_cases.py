@@ -9,6 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, ROOT)
 
 from model import frames as fc  # noqa: E402
+from model import gf1024 as gf  # noqa: E402
 from model import lane, rs544, stream  # noqa: E402
 
 OUTPUT = os.path.join(ROOT, "tests", "cases", "lane")
@@ -500,6 +501,183 @@ def run_lock():
     return run
 
 
+def apply_errors(errors):
+    received = [0] * rs544.N
+    for position, value in errors:
+        received[position] ^= value
+    return received
+
+
+def beyond_code_error(rng):
+    """Parity symbol errors with the syndromes of one error at a power above 543.
+
+    The Chien search over the 544 positions finds no root, so the codeword is a
+    root miss with L = 1 and its message stays intact.
+    """
+    power = rng.randrange(rs544.N, gf.ORDER)
+    remainder = [rng.randrange(1, 1024)] + [0] * (rs544.PARITY - 1)
+    for _ in range(power):
+        top = remainder[-1]
+        remainder = [0] + remainder[:-1]
+        for i in range(rs544.PARITY):
+            remainder[i] ^= gf.mul(top, rs544.GENERATOR[i])
+    errors = [(rs544.N - 1 - k, value) for k, value in enumerate(remainder) if value]
+    _, status = rs544.decode(apply_errors(errors))
+    if not status.root_miss or status.marked or status.length != 1 or status.corrected:
+        raise ValueError(f"an error at power {power} does not give a root miss")
+    return errors
+
+
+def long_locator_error(rng):
+    """Parity symbol errors whose first sixteen syndromes are zero, so that L exceeds 15."""
+    product = [1]
+    for j in range(16):
+        root = gf.alpha(j)
+        product = [gf.mul(root, a) ^ b for a, b in zip(product + [0], [0] + product)]
+    value = rng.randrange(1, 1024)
+    errors = [(rs544.N - 1 - k, gf.mul(value, c)) for k, c in enumerate(product) if c]
+    _, status = rs544.decode(apply_errors(errors))
+    if not status.failed or status.length <= rs544.T:
+        raise ValueError("the locator length does not exceed 15")
+    return errors
+
+
+# Failure patterns of a locked lane, each followed by a LOCK_STATUS read at a
+# mark of its own; each returns the slips that it must cause
+def spread_failures(run, name):
+    """Length mark, clean codeword, two root misses: never three in a row."""
+    run.tx.pad_codeword()
+    first = run.tx.slots // stream.SLOTS_PER_CODEWORD
+    run.idle_codewords(7)
+    run.errors[first] = long_locator_error(run.rng)
+    run.errors[first + 2] = beyond_code_error(run.rng)
+    run.errors[first + 3] = beyond_code_error(run.rng)
+    run.mark(name)
+    run.read((name, 0), lane.LOCK_STATUS)
+    return 0
+
+
+def triple_failure(run, name):
+    """Root miss, length mark, root miss: one slip.
+
+    The PHY repeats a word after them, so that the slip finds the boundary
+    again and the lane locks within a few codewords.
+    """
+    run.tx.pad_codeword()
+    first = run.tx.slots // stream.SLOTS_PER_CODEWORD
+    run.idle_codewords(12)
+    run.errors[first] = beyond_code_error(run.rng)
+    run.errors[first + 1] = long_locator_error(run.rng)
+    run.errors[first + 2] = beyond_code_error(run.rng)
+    run.slips[(first + 3) * CW_CYCLES] = "repeat"
+    run.mark(name)
+    run.read((name, 0), lane.LOCK_STATUS)
+    return 1
+
+
+LOCK_PATTERNS = {"spread": spread_failures, "triple": triple_failure}
+HUNT_TRIAL_CODEWORDS = 520
+
+
+def check_lock(run, expected):
+    for name, status in expected:
+        found = run.result.lock_status(run.mark_cycles[name])
+        if found != status:
+            raise ValueError(f"{run.name}: LOCK_STATUS {found:#06x} at {name}, "
+                             f"expected {status:#06x}")
+
+
+def relock_codeword(run, after):
+    """Stream codeword in which the lane locks again after a cycle."""
+    cycle = min(when for when, kind in run.result.lock_events
+                if kind == "locked" and when > after)
+    word = max(w for w, when in run.stream.word_cycle.items() if when <= cycle)
+    return word // CW_CYCLES
+
+
+def pause_run(name, seed, pauses, patterns, hunt=None):
+    """A locked lane's stream pauses inside codeword X and resumes on the same
+    alignment. The lane hunts, slips on X's gap mark and on each of the 135
+    misaligned alignments after it, and locks again with 136 slips."""
+    run = LaneRun(name, seed)
+    run.read(3, lane.LOCK_STATUS)
+    run.preamble()
+    run.mark("locked")
+    run.read(("locked", 0), lane.LOCK_STATUS)
+    run.idle_codewords(2)
+    pause = run.tx.slots // stream.SLOTS_PER_CODEWORD
+    for offset, length in pauses:
+        run.gaps[pause * CW_CYCLES + offset] = length
+    run.idle_codewords(hunt or HUNT_TRIAL_CODEWORDS)
+
+    # Find the relock in a trial, and end the hunt three codewords after it
+    if hunt is None:
+        run.tail_invalid = 0
+        run.build()
+        relock = relock_codeword(run, run.mark_cycles["locked"])
+        return pause_run(name, seed, pauses, patterns, relock + 3 - pause)
+    run.mark("relocked")
+    run.read(("relocked", 0), lane.LOCK_STATUS)
+    expected = [("locked", 0x0001), ("relocked", 136 << 8 | 1)]
+    slips = 136
+    for pattern in patterns:
+        slips += LOCK_PATTERNS[pattern](run, pattern)
+        expected.append((pattern, slips << 8 | 1))
+    run.idle_codewords(2)
+    run.mark("end")
+    pieces = ", ".join(f"{length} cycles after word {offset}" for offset, length in pauses)
+    run.notes.append(f"pauses in codeword {pause}: {pieces}; relock after {hunt} codewords; "
+                     f"then {', '.join(patterns)}")
+    run.build()
+    check_lock(run, expected)
+    x = run.result.codewords[[c.first_cycle for c in run.result.codewords].index(
+        run.stream.word_cycle[pause * CW_CYCLES])]
+    run.notes.append(f"codeword X spans {x.last_cycle - x.first_cycle + 1} cycles")
+    return run
+
+
+def run_pause():
+    return pause_run("pause", 111, [(50, 250)], ["spread", "triple"])
+
+
+def run_pause_twice():
+    return pause_run("pause_twice", 112, [(30, 100), (70, 100)], ["triple", "spread"])
+
+
+def run_hunt_stop():
+    """A hunting lane's stream stops inside a misaligned codeword for 300
+    cycles. The lane keeps hunting and locks with one slip per word of its
+    offset, then judges the failure patterns by their own codewords."""
+    run = LaneRun("hunt_stop", 113)
+    offset = 3
+    run.offset = CW_CYCLES - offset
+    run.read(3, lane.LOCK_STATUS)
+    run.preamble(16)
+    stop = 3 * CW_CYCLES + 60
+    run.gaps[stop] = 300
+    run.mark("relocked")
+    run.read(("relocked", 0), lane.LOCK_STATUS)
+    expected = [("relocked", offset << 8 | 1)]
+    slips = offset
+    for pattern in ("spread", "triple"):
+        slips += LOCK_PATTERNS[pattern](run, pattern)
+        expected.append((pattern, slips << 8 | 1))
+    run.idle_codewords(2)
+    run.mark("end")
+    run.build()
+    check_lock(run, expected)
+
+    # Check that the stop falls inside a codeword decoded while hunting
+    cycle = run.stream.word_cycle[stop]
+    cut = [c for c in run.result.codewords if c.first_cycle < cycle <= c.last_cycle]
+    if not cut or run.result.lock_status(cut[0].first_cycle) & 1:
+        raise ValueError("hunt_stop: the stop does not fall inside a hunting codeword")
+    run.notes.append(f"start {offset} words before a boundary, the stream stops for 300 "
+                     f"cycles inside a codeword spanning "
+                     f"{cut[0].last_cycle - cut[0].first_cycle + 1} cycles")
+    return run
+
+
 def short_frame(rng, length, label="short"):
     if length >= 8:
         body = bytes(rng.getrandbits(8) for _ in range(length - 4))
@@ -921,7 +1099,7 @@ def main():
     os.makedirs(OUTPUT, exist_ok=True)
     print(f"generating lane vectors, MATCH_TERMS = {MATCH_TERMS}")
     builders = [run_workload, run_fec, run_lock, run_limits, run_sof_phase, run_config,
-                run_match, run_drops]
+                run_match, run_drops, run_pause, run_pause_twice, run_hunt_stop]
     if REVISION == "eco":
         builders.append(run_threshold)
     for builder in builders:
