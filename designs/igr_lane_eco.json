@@ -53,7 +53,9 @@
       "+revision=eco +test=match",
       "+revision=eco +test=drops",
       "+revision=eco +test=reset",
-      "+revision=eco +test=threshold"
+      "+revision=eco +test=threshold",
+      "+revision=eco +test=shift_one",
+      "+revision=eco +test=shift_two"
     ]
   },
   "spec": "doc/plan.rst",

@@ -69,9 +69,9 @@ or set to ``base``. You regenerate the vectors of each revision with::
     python3 tests/cases/gen_lane_cases.py
     python3 tests/cases/gen_lane_cases.py --revision eco
 
-The ECO vector sets hold every base run, regenerated for the ECO revision, and the ``threshold``
-run. Of the base runs only ``config`` changes, because it reads ``LANE_ID_REV`` and writes
-``DEG_THRESHOLD``.
+The ECO vector sets hold every base run, regenerated for the ECO revision, and the ``threshold``,
+``shift_one`` and ``shift_two`` runs. Of the base runs only ``config`` changes, because it reads
+``LANE_ID_REV`` and writes ``DEG_THRESHOLD``.
 
 The ``threshold`` run first writes 0xFFFF_FFF5, 0x0000_000A, 0x1234_5670 and 0xFFFF_FFFF and reads
 back 5, 10, 0 and 15. It then passes mixed frames through four phases, each separated by idle

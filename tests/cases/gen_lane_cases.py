@@ -678,6 +678,57 @@ def run_hunt_stop():
     return run
 
 
+def shift_run(name, seed, threshold, words):
+    """ECO revision: a locked lane at a low degree threshold, whose stream
+    shifts by whole words. The misaligned codewords are threshold-marked and
+    their Chien search finds fewer than L roots, so they are root misses for
+    the lock: one slip per word of shift, and the lane locks again."""
+    run = LaneRun(name, seed)
+    run.read(3, lane.LOCK_STATUS)
+    run.preamble()
+    run.mark("locked")
+    run.read(("locked", 0), lane.LOCK_STATUS)
+    run.write(("locked", 10), lane.DEG_THRESHOLD, threshold)
+    run.read(("locked", 20), lane.DEG_THRESHOLD)
+    run.idle_codewords(3)
+    shift = run.tx.slots // stream.SLOTS_PER_CODEWORD
+    run.mark("shift")
+
+    # Repeat the last word before the boundary
+    run.slips[shift * CW_CYCLES - 1] = words
+    run.idle_codewords(14)
+    run.mark("relocked")
+    run.read(("relocked", 0), lane.LOCK_STATUS)
+    run.read(("relocked", 0), lane.CW_UNCORRECTABLE)
+    run.idle_codewords(2)
+    run.mark("end")
+    run.build()
+    check_lock(run, [("locked", 0x0001), ("relocked", words << 8 | 1)])
+
+    # Check that the three codewords after the shift are threshold-marked root misses
+    start = run.mark_cycles["shift"]
+    after = [c for c in run.result.codewords if c.first_cycle >= start][:3]
+    lengths = []
+    for codeword in after:
+        status = codeword.decode
+        if not (status.marked and status.root_miss and not status.failed):
+            raise ValueError(f"{name}: codeword at {codeword.first_cycle} is not a "
+                             f"threshold-marked root miss ({status})")
+        lengths.append(status.length)
+    relock = relock_codeword(run, start) - shift
+    run.notes.append(f"threshold {threshold}, stream shifted by {words} word(s), L {lengths}, "
+                     f"locked again in codeword {relock} after the shift")
+    return run
+
+
+def run_shift_one():
+    return shift_run("shift_one", 121, 4, 1)
+
+
+def run_shift_two():
+    return shift_run("shift_two", 122, 14, 2)
+
+
 def short_frame(rng, length, label="short"):
     if length >= 8:
         body = bytes(rng.getrandbits(8) for _ in range(length - 4))
@@ -1101,7 +1152,7 @@ def main():
     builders = [run_workload, run_fec, run_lock, run_limits, run_sof_phase, run_config,
                 run_match, run_drops, run_pause, run_pause_twice, run_hunt_stop]
     if REVISION == "eco":
-        builders.append(run_threshold)
+        builders += [run_threshold, run_shift_one, run_shift_two]
     for builder in builders:
         if options.runs and builder.__name__[4:] not in options.runs:
             continue
