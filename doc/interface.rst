@@ -140,8 +140,9 @@ registers. Inputs with a budget are driven by a BUFx4. The host link outputs dri
 ``trig_out`` drives 15 fF.
 
 Both host channels use valid and ready. Once ``hout_valid`` is high, it and ``hout_data`` stay
-unchanged until the beat is taken. ``hin_valid`` may rise whenever you like, also during a reset,
-and a packet is taken only at an edge where ``hin_ready`` is high.
+unchanged until the beat is taken. A packet is taken only at an edge where ``hin_ready`` is high,
+and ``hin_valid`` and ``hin_data`` may change at any edge at which no packet is taken, also during
+a reset.
 
 Ports of igr_lane
 =================
@@ -468,9 +469,10 @@ Record order
 
 Frame and trigger records leave in merge order, which is timestamp order across the lanes and
 ``trig_in`` events. Equal timestamps go in source order, lane 0 to lane 3 and then ``trig_in``.
-A sequencer-fired record follows the record of the event that fired it (section Trigger
-sequencer). Register responses leave in request order, each at a record boundary after its packet
-was taken. Their place among frame and trigger records is free.
+A sequencer-fired record is the next frame or trigger record after the record of the event that
+fired it, and takes the place of that record when the frame is not captured. Register responses
+leave in request order, each at a record boundary after its packet was taken. Their place among
+frame and trigger records is free.
 
 Null words
 ----------
@@ -597,7 +599,8 @@ Top registers (station 0)
      - ``TRIG_STAGE0`` to ``TRIG_STAGE2``
      - RW
      - 0x0000_0000
-     - [3:0] lane mask, [18:4] term mask, [19] ``trig_in``, [20] any event
+     - [3:0] lane mask, [18:4] term mask, [19] ``trig_in``, [20] any event. Every term-mask bit
+       is RW, and bits for t at or above ``MATCH_TERMS`` never match
    * - 0x010
      - ``EXCH_ALLOC``
      - RO
@@ -633,7 +636,12 @@ Top registers (station 0)
      - RO
      - 0
      - [7:0] host FIFO beats in use as the core side sees them (0 to 128), [31:16] host resets
-       seen since the core reset (saturating)
+       counted since the core reset (saturating)
+
+The core side stops taking record and response words while it sees more than 122 beats in use,
+and beats already under way can still take ``HOST_STATUS`` [7:0] to 128. ``HOST_STATUS`` [31:16]
+counts a host reset only when it is asserted after the core side has left reset, so a host reset
+that overlaps a core reset is not counted.
 
 Lane registers (stations 1 to 4)
 --------------------------------
@@ -697,12 +705,12 @@ Lane registers (stations 1 to 4)
      - ``SYMBOLS_CORRECTED``
      - RO
      - 0
-     - symbols changed at the output, root-miss codewords included
+     - roots found in codewords that are not marked, root-miss codewords included
    * - 0x00C
      - ``FRAMES_GOOD``
      - RO
      - 0
-     - frames stored whole and queued
+     - frames queued, aborted frames kept by ``FILTER`` bit 16 included
    * - 0x00D
      - ``FRAMES_DROPPED``
      - RO
@@ -717,7 +725,8 @@ Lane registers (stations 1 to 4)
      - ``CRC_ERRORS``
      - RO
      - 0
-     - frames ended by a terminate with crc_ok 0, capture enabled or not
+     - frames ended by a terminate block of any type, aborted or not, with crc_ok 0, capture
+       enabled or not
    * - 0x010
      - ``ORDERED_SETS``
      - RO
@@ -750,13 +759,14 @@ symbol in time is the coefficient of x^543, and the parity symbols are the last 
 the first 5,140 bits in stream order, twenty 257b blocks. Words 0 to 127 are message, word 128
 holds message in bits [19:0] and parity above, and words 129 to 135 are parity.
 
-The lock counts valid words modulo 136, and a codeword is its first word and the next 135 valid
-words. The FEC passes every word slot, valid or not, with a fixed delay of 176 cycles, and
-``FEC_LATENCY`` reads 176 for last and largest. A codeword whose words span more than 137 cycles,
-whose locator length L exceeds 15, or whose locator degree differs from L is marked. A marked
-codeword is passed uncorrected and counted as uncorrectable. In the ECO revision a codeword with L
-above ``DEG_THRESHOLD`` is also marked. A codeword whose Chien search finds fewer than L roots
-leaves corrected as far as found and is counted as a root miss.
+After a core reset the first accepted word (timestamp 1) starts a codeword. The lock counts valid
+words modulo 136, and a codeword is its first word and the next 135 valid words. The FEC passes
+every word slot, valid or not, with a fixed delay of 176 cycles, and ``FEC_LATENCY`` reads 176 for
+last and largest. A codeword whose words span more than 137 cycles, whose locator length L exceeds
+15, or whose locator degree differs from L is marked. A marked codeword is passed uncorrected and
+counted as uncorrectable. In the ECO revision a codeword with L above ``DEG_THRESHOLD`` is also
+marked. A codeword whose Chien search finds fewer than L roots leaves corrected as far as found
+and is counted as a root miss.
 
 Lock
 ----
@@ -874,9 +884,12 @@ Framing
      - abort, line error
 
 A frame is closed with abort reason 1 when its byte count reaches 2,176, even if a terminate
-follows at once, and its later bytes are ignored. Loss of lock (a flag that travels with every
-word slot, valid or not) closes an open frame with abort reason 3. An aborted frame keeps the
-bytes received so far. Its timestamp is the input cycle carried by its SOF block.
+follows at once, and its later bytes are ignored. The loss-of-lock flag closes an open frame with
+abort reason 3. It enters the FEC with the word slot, valid or not, that the lock takes in the
+cycle of its decision, and travels with that slot. After three failures that is the cycle of the
+third failure's status, at the end of that codeword's Chien sweep (about 310 cycles after its
+first word). After an invalid run it is the run's sixteenth cycle. An aborted frame keeps the bytes
+received so far. Its timestamp is the input cycle carried by its SOF block.
 
 Frame fields and CRC
 --------------------
@@ -939,6 +952,13 @@ not zero. An aborted frame is kept only when, in addition, ``FILTER`` bit 16 is 
 is taken at the frame's end. A frame is only seen by capture if ``LANE_CTRL`` bit 0 was set at its
 SOF. A frame that the filter rejects, or that finds no free line or queue entry, is dropped whole
 and counted in ``FRAMES_DROPPED``.
+
+A lane queues up to 64 frames in up to 256 window lines. A frame leaves the queue when the top
+takes its last line, and a line leaves the window when the lane reads it into its output stage,
+which holds two lines. The merge holds three lines of each lane. While the merge takes nothing
+(``TOP_CTRL`` bit 1 clear, or a stalled host link once the top's buffers are full), a lane
+therefore keeps at most 67 frames and 261 lines before it drops frames. Because frames are stored
+whole, 67 one-line frames fill it, and so do four frames of 65 lines (260 lines).
 
 .. list-table:: Capture lines of a frame
    :header-rows: 1
@@ -1069,14 +1089,15 @@ Each event is handled in two steps.
    event 2 and the event's timestamp.
 #. Capture decision, for a frame. In mode 0 the frame is captured unless stopped is set. In mode 1
    it is captured when s is 3 and stopped is clear. With ``TRIG_CTRL`` bit 2 set, each frame
-   captured in state 3 counts once (the firing frame included), and stopped is set when the count
-   reaches ``POST_COUNT``. With ``POST_COUNT`` 0, stopped is set on entering 3, before the firing
-   frame's decision.
+   captured in state 3 counts once (the firing frame included), and a captured frame that leaves
+   the count at or above ``POST_COUNT`` sets stopped. A ``POST_COUNT`` written at or below the
+   count therefore stops capture after the next captured frame. With ``POST_COUNT`` 0, stopped is
+   set on entering 3, before the firing frame's decision.
 
 A frame not captured is taken from its lane, discarded and counted in ``FRAMES_NOT_CAPTURED``.
-Every ``trig_in`` event gives a trigger record with event 1. The sequencer-fired record follows the
-record of the event that fired it, or takes its place when that frame is not captured. A
-``trig_in`` event that fires the sequencer gives its event 1 record and then the event 2 record.
+Every ``trig_in`` event gives a trigger record with event 1. A ``trig_in`` event that fires the
+sequencer gives its event 1 record and then the event 2 record. Section Record order places the
+sequencer-fired record.
 
 .. list-table:: Arming
    :header-rows: 1
@@ -1202,9 +1223,10 @@ A setting is read once per unit at a fixed point. Capture enable is read at the 
 words at its match point, ``FILTER`` at its end, ``DEG_THRESHOLD`` at the end of the codeword's
 locator run, tagging enable at the frame's lookup, merge enable when a record is selected, trigger
 settings at the event's evaluation and ``AGE_LIMIT`` at the scrubber slot. To verify a write W,
-treat a unit as old when its record left ``hout`` before W's packet was taken (for a frame or
-codeword without a record, when its end reached the lane input 1,024 core cycles before that), and
-as new when its
-SOF (or a codeword's first word) reached the lane input after the response to a later read left
-``hout``. Any unit between may see either value, and once one event of the trigger sequencer sees a
-new value every later one does.
+treat a unit as old when its record left ``hout`` before W's packet was taken (for a frame,
+codeword or ``trig_in`` event without a record, when its end, or the event, reached the block's
+input 1,024 core cycles before that, with ``hout_ready`` and ``rst_host_n`` high and ``TOP_CTRL``
+bit 1 set in every cycle since the core reset). Treat it as new when its SOF (or a codeword's
+first word, or the event) reached the block's input after the response to a later read left
+``hout``. Any unit between may see either value, and once one event of the trigger sequencer sees
+a new value every later one does.
