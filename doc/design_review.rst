@@ -171,7 +171,7 @@ last passed, or says that it has not run yet.
        it locks again.
      - high
      - The lock has hunting and locked states and leaves lock only after three consecutive true
-       failures. The ECO's threshold mark never counts as a failure.
+       failures. The ECO's threshold mark alone never counts as a failure.
      - ``lane +test=lock`` in both revisions: a root miss, 16 damaged symbols and failures in
        pairs while locked (no slip), threshold 5 with six-error codewords alone and three in a
        row (no slip), then three true failures in a row (one slip, hunting, relock). The ECO

@@ -765,18 +765,24 @@ every word slot, valid or not, with a fixed delay of 176 cycles, and ``FEC_LATEN
 last and largest. A codeword whose words span more than 137 cycles, whose locator length L exceeds
 15, or whose locator degree differs from L is marked. A marked codeword is passed uncorrected and
 counted as uncorrectable. In the ECO revision a codeword with L above ``DEG_THRESHOLD`` is also
-marked. A codeword whose Chien search finds fewer than L roots leaves corrected as far as found
-and is counted as a root miss.
+marked. A codeword that is not marked and whose Chien search finds fewer than L roots leaves
+corrected as far as found and is counted as a root miss.
 
 Lock
 ----
 
+A failure is a mark by the gap, length or degree rule, or a root miss. A threshold mark of the ECO
+revision is not a failure in itself, but a threshold-marked codeword whose Chien search finds fewer
+than L roots is a root miss for the lock. Its status is marked (FEC status 2). A codeword is good
+for the lock when it is not a failure.
+
 In the hunting state the lock slips one valid word (the boundary moves one word later) on each
-mark or root miss of a codeword decoded with the current alignment, and ignores results of
-codewords from an older alignment. It enters the locked state after three consecutive good
-codewords. Locked, it slips and returns to hunting only after three consecutive true failures
-(a mark by the gap, length or degree rule, or a root miss). A threshold mark of the ECO revision is
-never a failure. Sixteen consecutive cycles with ``rx_valid`` low also return it to hunting.
+failure of a codeword decoded with the current alignment, and ignores results of codewords from an
+older alignment. It enters the locked state after three consecutive good codewords. Locked, it
+slips and returns to hunting only after three consecutive failures, and then raises the
+loss-of-lock flag. Sixteen consecutive cycles with ``rx_valid`` low return it to hunting and raise
+the loss-of-lock flag, in either state. In the hunting state such a run also restarts the count of
+good codewords.
 
 257b blocks
 -----------

@@ -353,8 +353,9 @@ The lock hunts by slipping one valid word on each failure of a codeword decoded 
 alignment, and locks after three consecutive good codewords. Once locked, it slips and goes back
 to hunting only after three consecutive true decode failures (a mark by the length or degree
 rule, a mark by the gap rule, or a root miss). One uncorrectable codeword therefore never costs
-a locked lane its alignment. The ECO's threshold mark is never a lock failure. Sixteen
-consecutive invalid input cycles also end the lock, which aborts an open frame and lets the
+a locked lane its alignment. The ECO's threshold mark alone is not a lock failure, but a root miss
+in a threshold-marked codeword is. Sixteen consecutive invalid input cycles return the lock to
+hunting and raise the loss-of-lock flag in either state, which aborts an open frame and lets the
 watermark follow the counter again.
 
 Timestamps
@@ -396,9 +397,9 @@ or T equals it and a comes before b. Among eligible heads the oldest goes first,
 source order. The trigger sequencer then sees events in timestamp order.
 
 A lane whose ``rx_valid`` stops in mid-frame would hold its watermark at that frame's SOF and block
-the other lanes. Sixteen invalid cycles end the lock, the loss-of-lock flag travels through the
-fixed delay with its slot, and the framer aborts the frame, so the watermark follows the counter
-again within 16 + ``LANE_SOF_LATENCY`` cycles.
+the other lanes. Sixteen invalid cycles raise the loss-of-lock flag, locked or hunting, the flag
+travels through the fixed delay with its slot, and the framer aborts the frame, so the watermark
+follows the counter again within 16 + ``LANE_SOF_LATENCY`` cycles.
 
 Capture window and line-pointer queue
 =====================================
@@ -1133,10 +1134,10 @@ Functional ECO
 
 After netlist freeze the lane receives degree-threshold marking. A codeword whose locator degree
 exceeds the 4-bit ``DEG_THRESHOLD`` (reset value 15, which turns it off) skips its correction, gets
-its sync headers corrupted and is counted as uncorrectable, exactly like the existing marks. The
-threshold mark is never a lock failure. The change adds a 4-bit register at the reserved lane
-address, a compare of L against it and an OR into the existing mark signal beside ``fec_ribm``,
-about 60 gates and 4 flops. ``LANE_ID_REV`` reads 0x1A4E_0002 in the ECO revision.
+its sync headers corrupted and is counted as uncorrectable, exactly like the existing marks. Its
+effect on the lock is given in section Codeword lock. The change adds a 4-bit register at the
+reserved lane address, a compare of L against it and an OR into the existing mark signal beside
+``fec_ribm``, about 60 gates and 4 flops. ``LANE_ID_REV`` reads 0x1A4E_0002 in the ECO revision.
 
 The base revision goes without it because the customer's conformance group has not yet approved
 the behavior. Its reserved address reads 15 and ignores writes, so a driver that writes back what
