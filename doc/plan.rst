@@ -401,9 +401,9 @@ or T equals it and a comes before b. Among eligible heads the oldest goes first,
 source order. The trigger sequencer then sees events in timestamp order.
 
 A lane whose ``rx_valid`` stops in mid-frame would hold its watermark at that frame's SOF and block
-the other lanes. Sixteen invalid cycles end the lock, the loss-of-lock flag travels through the
-fixed delay with its slot, and the framer aborts the frame, so the watermark follows the counter
-again within 16 + ``LANE_SOF_LATENCY`` cycles.
+the other lanes. Sixteen invalid cycles raise the loss-of-lock flag, locked or hunting, the flag
+travels through the fixed delay with its slot, and the framer aborts the frame, so the watermark
+follows the counter again within 16 + ``LANE_SOF_LATENCY`` cycles.
 
 Capture window and line-pointer queue
 =====================================
@@ -1156,11 +1156,10 @@ Functional ECO
 
 After netlist freeze the lane receives degree-threshold marking. A codeword whose locator degree
 exceeds the 4-bit ``DEG_THRESHOLD`` (reset value 15, which turns it off) skips its correction, gets
-its sync headers corrupted and is counted as uncorrectable, exactly like the existing marks. The
-threshold mark is not a lock failure in itself, but a root miss in a threshold-marked codeword is.
-The change adds a 4-bit register at the reserved lane
-address, a compare of L against it and an OR into the existing mark signal beside ``fec_ribm``,
-about 60 gates and 4 flops. ``LANE_ID_REV`` reads 0x1A4E_0002 in the ECO revision.
+its sync headers corrupted and is counted as uncorrectable, exactly like the existing marks. Its
+effect on the lock is given in section Codeword lock. The change adds a 4-bit register at the
+reserved lane address, a compare of L against it and an OR into the existing mark signal beside
+``fec_ribm``, about 60 gates and 4 flops. ``LANE_ID_REV`` reads 0x1A4E_0002 in the ECO revision.
 
 The base revision goes without it because the customer's conformance group has not yet approved
 the behavior. Its reserved address reads 15 and ignores writes, so a driver that writes back what
