@@ -448,8 +448,8 @@ class LaneModel:
             else:
                 invalid_run += 1
                 if invalid_run == LOSS_OF_LOCK_INVALID:
+                    loss_cycles.append(cycle)
                     if locked:
-                        loss_cycles.append(cycle)
                         lock_events.append((cycle, "hunting"))
                     locked = False
                     good = 0
