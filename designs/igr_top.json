@@ -84,7 +84,8 @@
       "+test=wrap",
       "+test=fec",
       "+test=windows",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=silence"
     ]
   },
   "spec": "doc/plan.rst",

@@ -84,7 +84,8 @@
       "+revision=eco +test=wrap",
       "+revision=eco +test=fec",
       "+revision=eco +test=windows",
-      "+revision=eco +test=restarts"
+      "+revision=eco +test=restarts",
+      "+revision=eco +test=silence"
     ]
   },
   "spec": "doc/plan.rst",

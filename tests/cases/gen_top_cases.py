@@ -96,15 +96,21 @@ FLUSH_CYCLES = 600
 
 
 
-def package_terms():
-    """MATCH_TERMS as the lane package sets it."""
+def package_value(name):
+    """A constant as the lane package sets it."""
     for line in open(ROOT / "rtl" / "lane" / "igr_lane_pkg.sv"):
-        if "MATCH_TERMS" in line and "=" in line:
+        if name in line.split("=")[0].split() and "=" in line:
             return int(line.split("=")[1].split(";")[0])
-    raise ValueError("MATCH_TERMS not found in the lane package")
+    raise ValueError(f"{name} not found in the lane package")
 
 
-MATCH_TERMS = package_terms()
+MATCH_TERMS = package_value("MATCH_TERMS")
+LANE_SOF_LATENCY = package_value("LANE_SOF_LATENCY")
+
+# A lane that stops in mid-frame holds the merge until its watermark follows the count again,
+# 16 + LANE_SOF_LATENCY cycles after its last word. Its cut frame and the records that waited for
+# it then leave within 200 cycles, through the capture window, the merge and the host link.
+LOSS_OF_LOCK_LATENCY = 16 + LANE_SOF_LATENCY + 200
 
 
 def lane_station(index):
@@ -1948,6 +1954,84 @@ def build_restarts(seed):
     return case
 
 
+def build_silence(seed):
+    """A lane that hunts stops in mid-frame: its frame closes on the loss of lock and the other
+    lanes' records go on leaving."""
+    case = Case("silence", seed)
+    rng = case.rng
+    start_run(case, 40000)
+    lanes = Lanes(case)
+    lanes.preamble()
+    cw_slots = stream.SLOTS_PER_CODEWORD
+    traffics = [nvme_traffic(rng, lane) for lane in range(4)]
+
+    # Lane 0: frames up to a codeword boundary, where rx_valid pauses for 40 cycles
+    t0 = lanes.tx[0]
+    fill_traffic(lanes, 0, traffics[0], (PREAMBLE_CODEWORDS + 2) * cw_slots, 24, 60)
+    t0.pad_codeword()
+    pause = t0.slots // cw_slots
+
+    # A 1,200-byte frame opens in the first codeword after the pause and runs on past its end
+    t0.idle(16)
+    open_frame = lanes.frame(0, sized_frame(rng, 1200, header(0x010100, 0x020100, 0x6000)))
+
+    # Lanes 1 to 3: frames from the start until about 4,000 cycles after lane 0 stops
+    for lane in (1, 2, 3):
+        fill_traffic(lanes, lane, traffics[lane], (pause + 1) * cw_slots + 2400, 24, 60)
+    lanes.align()
+    lanes.idle(120)
+
+    segment = Segment(case, lanes, extra_gaps={0: {pause * stream.CW_WORDS: 40}})
+
+    # Stop lane 0 for good at the next codeword boundary
+    lane0 = segment.streams[0]
+    stop = lane0.word_cycle[(pause + 1) * stream.CW_WORDS]
+    for cycle in range(stop, segment.length):
+        lane0.cycles[cycle] = (0, rng.getrandbits(40))
+    segment.run_lanes(capture_writes())
+    base = segment.place()
+
+    # Hold the case to its purpose: locked before the pause, hunting at the SOF, frame cut by the loss
+    result = segment.results[0]
+    pause_cycle = lane0.word_cycle[pause * stream.CW_WORDS - 1] + 1
+    sof = lane0.sof_cycles[open_frame]
+    if result.lock_status(pause_cycle) & 1 != 1 or result.lock_status(sof) & 1 != 0:
+        raise ValueError("silence: lane 0 is not locked before the pause and hunting after it")
+    cut = [f for f in result.captured if f.sof_cycle == sof]
+    if len(cut) != 1 or cut[0].abort_reason != lanemodel.ABORT_LOSS_OF_LOCK:
+        raise ValueError("silence: lane 0's open frame does not close on the loss of lock")
+    print(f"silence: pause at line {pause_cycle}, SOF at {sof}, lane 0 stops at {stop}, "
+          f"{len(cut[0].data)} bytes kept")
+
+    case.op(OP_LATENCY_LIMIT, value=stop + LOSS_OF_LOCK_LATENCY - sof)
+    case.start(base, segment.length, 0, at_edge=3, clear=True)
+    configure_capture(case)
+    case.sync()
+    first_sof = min(base + r.captured[0].sof_cycle for r in segment.results if r.captured)
+    case.check_line(first_sof - LANE_LATENCY)
+
+    # Frames that start before the sixteenth invalid cycle are held by lane 0's open frame
+    held_until = stop + lanemodel.LOSS_OF_LOCK_INVALID
+    items = [(line, source, frame, now, int(line >= base + held_until))
+             for line, source, frame, now, _ in segment_events(segment)]
+    held = [item for item in items if item[1] != 0 and base + sof < item[0] < base + held_until]
+    if len(held) < 3:
+        raise ValueError("silence: too few frames of lanes 1 to 3 wait for lane 0's cut frame")
+    top_run = TopRun()
+    expect_records(case, top_run.events(items))
+
+    case.note("stopped")
+    case.wait_line(base + stop + LOSS_OF_LOCK_LATENCY)
+    case.drain(0, 50)
+    case.op(OP_WAIT_STIMULUS)
+    case.drain(1)
+    counter_reads(case, segment)
+    top_reads(case, top_run)
+    case.op(OP_WAIT_RESPONSES, value=20000)
+    case.end()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "xtag": build_xtag,
@@ -1956,6 +2040,7 @@ BUILDERS = {
     "fec": build_fec,
     "windows": build_windows,
     "restarts": build_restarts,
+    "silence": build_silence,
 }
 
 
