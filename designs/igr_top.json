@@ -85,7 +85,8 @@
       "+test=fec",
       "+test=windows",
       "+test=restarts",
-      "+test=silence"
+      "+test=silence",
+      "+test=presets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -85,7 +85,8 @@
       "+revision=eco +test=fec",
       "+revision=eco +test=windows",
       "+revision=eco +test=restarts",
-      "+revision=eco +test=silence"
+      "+revision=eco +test=silence",
+      "+revision=eco +test=presets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2032,6 +2032,81 @@ def build_silence(seed):
     return case
 
 
+def build_presets(seed):
+    """Presets that move the count forward and then back, each sent with capture off on every
+    lane and every record received, with frames on every lane before and after."""
+    case = Case("presets", seed)
+    rng = case.rng
+    start_run(case, 40000)
+    lanes = Lanes(case)
+    lanes.preamble()
+    medium_traffic(lanes, rng, lanes.tx[0].slots + 500)
+    lanes.align()
+    forward = lanes.window(WINDOW_BLOCKS + 200)
+    back = lanes.window(WINDOW_BLOCKS + 200)
+    medium_traffic(lanes, rng, lanes.tx[0].slots + 500)
+    lanes.align()
+    lanes.idle(200)
+
+    segment = Segment(case, lanes)
+    trig_cycles = []
+    for index in (forward, back):
+        start, end = segment.window_lines(index)
+        trig_cycles.append(start + (end - start) * 2 // 3)
+        segment.trig_rise(trig_cycles[-1])
+    segment.run_lanes(capture_writes())
+    base = segment.place()
+    epochs = (0x1000, 0x0800)
+
+    # Only the table's ages read the count, and only its bits 33:16
+    def stamp(line):
+        count = line - base + 1
+        for cycle, epoch in zip(trig_cycles, epochs):
+            if line >= base + cycle - 100:
+                count = (epoch << 16) + (line - base - cycle) + 200
+        return count
+
+    case.start(base, segment.length, 0, at_edge=3)
+    configure_capture(case)
+    case.sync()
+    first_sof = min(base + r.captured[0].sof_cycle for r in segment.results if r.captured)
+    case.check_line(first_sof - LANE_LATENCY)
+
+    top_run = TopRun()
+    trig_lines = [base + cycle for cycle in trig_cycles]
+    out = top_run.events(segment_events(segment, stamp=stamp, trig_lines=trig_lines))
+    expect_records(case, out, calibrate_lines=trig_lines)
+
+    # Forward: capture off, every record received, preset, learn the count from a trig_in event
+    case.note("forward")
+    start, end = segment.window_lines(forward)
+    case.wait_line(base + start + MERGE_WAIT)
+    case.drain(0)
+    configure_capture(case, enable=0)
+    case.sync()
+    case.op(OP_PRESET, packet=case.packet(PACKET_PRESET, 0, 0, case.new_tag(), epochs[0]))
+    case.sync()
+    case.check_line(base + trig_cycles[0])
+
+    # Back: once the event's record is in, preset to a smaller count and capture again
+    case.note("back")
+    start, end = segment.window_lines(back)
+    case.drain(1)
+    case.op(OP_PRESET, packet=case.packet(PACKET_PRESET, 0, 0, case.new_tag(), epochs[1]))
+    case.sync()
+    case.check_line(base + trig_cycles[1])
+    configure_capture(case)
+    case.sync()
+    case.check_line(base + end)
+
+    case.op(OP_WAIT_STIMULUS)
+    case.drain(2)
+    top_reads(case, top_run)
+    case.op(OP_WAIT_RESPONSES, value=20000)
+    case.end()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "xtag": build_xtag,
@@ -2041,6 +2116,7 @@ BUILDERS = {
     "windows": build_windows,
     "restarts": build_restarts,
     "silence": build_silence,
+    "presets": build_presets,
 }
 
 
