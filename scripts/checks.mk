@@ -1,4 +1,4 @@
-# Scan shift and four-state checks
+# Scan shift, four-state and reset crossing checks
 
 include tools/sim.mk
 
@@ -15,6 +15,7 @@ scan_shift = $(PYTHON) scripts/scan_shift.py --work $(1) --simulator "$(call sim
 xcheck = $(PYTHON) scripts/xcheck_run.py --work $(1) --simulator "$(call sim_rtl,$(1)/files.f,igr_top_xcheck_tb)" $(2)
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad scan-shift-eco four-state four-state-bad
+.PHONY: reset-crossings reset-crossings-bad
 
 # Shift a pattern through every chain of each level's layout netlist
 scan-shift: scan-shift-lane scan-shift-top
@@ -41,3 +42,14 @@ four-state:
 # Leave rst_host_n undriven, which the check must catch
 four-state-bad:
 	$(call xcheck,build/xcheck_bad,--plusarg undriven_host_reset)
+
+# Hold each reset to one flop of every other clock domain, on the top's elaborated RTL
+reset-crossings:
+	$(PYTHON) scripts/check_reset_crossings.py --design designs/igr_top.json --models $(wildcard tb/models/*.v) \
+	  --domain clk_core=rst_core_n --domain clk_host=rst_host_n --work build/reset_crossings
+
+# See the check fail on a small design whose domain gates an enable with the other's reset
+reset-crossings-bad:
+	$(PYTHON) scripts/check_reset_crossings.py --design tests/cases/reset_crossing_bad/design.json \
+	  --domain clk_a=rst_a_n --domain clk_b=rst_b_n --work build/reset_crossings_bad \
+	  --expect tests/cases/reset_crossing_bad/expected.txt
