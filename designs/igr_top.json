@@ -84,7 +84,9 @@
       "+test=wrap",
       "+test=fec",
       "+test=windows",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=silence",
+      "+test=presets"
     ]
   },
   "spec": "doc/plan.rst",

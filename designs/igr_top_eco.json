@@ -84,7 +84,9 @@
       "+revision=eco +test=wrap",
       "+revision=eco +test=fec",
       "+revision=eco +test=windows",
-      "+revision=eco +test=restarts"
+      "+revision=eco +test=restarts",
+      "+revision=eco +test=silence",
+      "+revision=eco +test=presets"
     ]
   },
   "spec": "doc/plan.rst",
