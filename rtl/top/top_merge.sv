@@ -324,14 +324,18 @@ module top_merge (
   logic [47:0] start_ts;
   logic [2:0]  start_source;
   logic [47:0] order_difference;
+  logic        count_moved;
 
   assign start_now = advance && emit && (owner_q[TRIG] || ((owner_q[3:0] & head_first) != 4'd0));
   assign start_ts = emit_data[47:0];
   assign start_source = owner_q[TRIG] ? 3'd4 : {1'b0, owner_q[2] || owner_q[3], owner_q[1] || owner_q[3]};
   assign order_difference = start_ts - sent_ts_q;
 
+  // Restart the check when a preset moves the count, which it may move back
+  assign count_moved = started_q[0] && (ts_now != ts_prev_q + 48'd1);
+
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || count_moved) begin
       sent_valid_q <= 1'b0;
     end else if (start_now) begin
       sent_valid_q <= 1'b1;
@@ -342,7 +346,7 @@ module top_merge (
 
   // Frames and events leave in timestamp order, ties in source order
   property p_merge_order;
-    @(posedge clk_core) disable iff (!rst_n) (start_now && sent_valid_q) |-> (!order_difference[47] && ((order_difference != '0) || (start_source > sent_source_q)));
+    @(posedge clk_core) disable iff (!rst_n) (start_now && sent_valid_q && !count_moved) |-> (!order_difference[47] && ((order_difference != '0) || (start_source > sent_source_q)));
   endproperty
   a_merge_order: assert property (p_merge_order);
 
