@@ -91,6 +91,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_host] -to
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 
 # Bound the asynchronous reset inputs to their synchronizers
-# Both resets assert asynchronously and are released through a synchronizer in each domain.
+# Both resets clear their synchronizers asynchronously and are released through a synchronizer in each
+# domain. The other domain's logic sees the assertion only at its own clock edge.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_host_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]

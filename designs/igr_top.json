@@ -9,6 +9,7 @@
     "rtl/common/mem_sp_256x256.sv",
     "rtl/common/mem_sp_256x64.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/reset_sync_clocked.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/lane/fec_syndrome.sv",
     "rtl/lane/fec_ribm.sv",

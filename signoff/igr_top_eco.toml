@@ -76,20 +76,20 @@ reason = "each FIFO side learns through a two-flop synchronizer that the other s
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.u_infifo.storage"]
-reason = "inbound FIFO words are held in flops until the synchronized write pointer shows them to the core side"
+reason = "inbound FIFO words are held in flops, which no reset clears, until the synchronized write pointer shows them to the core side"
 
-# Asynchronous resets, released through a synchronizer in each domain
+# Asynchronous resets, each clearing a synchronizer in both domains
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "rst_core_n asserts asynchronously and is released by reset synchronizers in both domains"
+reason = "rst_core_n clears its synchronizers asynchronously. The core logic and hin_ready see it at once, the host side of both FIFOs only after two clk_host flops."
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_host_n"]
 modes = ["func"]
-reason = "rst_host_n asserts asynchronously and is released by reset synchronizers in both domains"
+reason = "rst_host_n clears its synchronizers asynchronously. The host logic and the host link handshakes see it at once, the core side of both FIFOs only after two clk_core flops."
 
 # Scan
 [[inserted]]

@@ -35,6 +35,7 @@ module igr_top (
   logic              rst_link_port_n;
   logic              rst_host_core_n;
   logic              rst_core_host_n;
+  logic              rst_core_port_n;
   logic              rst_link_core_n;
   logic              rst_link_host_n;
   logic [LANES-1:0]  lane_rst_n;
@@ -98,15 +99,17 @@ module igr_top (
   );
 
   // Hold both sides of each crossing in reset while either reset is asserted.
-  // Each synchronizer takes its reset pin directly, so no gate sits in front of an asynchronous clear.
-  reset_sync u_rst_host_core (
+  // Each domain sees the other's reset only through flops of its own clock, so that it asserts and
+  // releases at a clock edge. Each synchronizer takes its reset pin directly, so no gate sits in
+  // front of an asynchronous clear.
+  reset_sync_clocked u_rst_host_core (
     .clk       (clk_core),
     .rst_in_n  (rst_host_n),
     .test_mode (test_mode),
     .rst_out_n (rst_host_core_n)
   );
 
-  reset_sync u_rst_core_host (
+  reset_sync_clocked u_rst_core_host (
     .clk       (clk_host),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
@@ -116,7 +119,8 @@ module igr_top (
   assign rst_link_core_n = rst_core_sync_n & rst_host_core_n;
   assign rst_link_host_n = rst_host_sync_n & rst_core_host_n;
 
-  // Withdraw the host link handshakes from a synchronizer of their own, which keeps the reset tree off the port paths
+  // Withdraw the host link handshakes at once, from synchronizers of their own, which keeps the reset
+  // tree off the port paths. Only hin_ready reads the core reset's one.
   reset_sync u_rst_host_port (
     .clk       (clk_host),
     .rst_in_n  (rst_host_n),
@@ -124,7 +128,14 @@ module igr_top (
     .rst_out_n (rst_host_port_n)
   );
 
-  assign rst_link_port_n = rst_host_port_n & rst_core_host_n;
+  reset_sync u_rst_core_port (
+    .clk       (clk_host),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_port_n)
+  );
+
+  assign rst_link_port_n = rst_host_port_n & rst_core_port_n;
 
   // Release all lanes one cycle after the top's core logic.
   // The four registers are equal by design and are kept apart, one at each partition's reset port.

@@ -48,7 +48,11 @@ module top_cfg_infifo #(
 
   // Withdraw the offer at once when either reset is asserted
   assign hin_ready = offer & rst_port_n;
-  assign accept = hin_valid & hin_ready;
+
+  // Take a packet on the registered offer alone, so that no flop reads the asynchronous port gate.
+  // The two differ only while the host side is in reset or about to be, and such a packet is never
+  // shown to the core side.
+  assign accept = hin_valid & offer;
 
   // Register the inbound channel at the port
   always_ff @(posedge clk_host) begin
@@ -62,17 +66,21 @@ module top_cfg_infifo #(
   end
 
   // Write the registered packet
+  // The storage has no reset, because the core side reads a shown packet until it sees a host reset.
+  // A write in reset is dropped, since the pointer that chose its slot may be half cleared.
   assign write_bin_next = write_bin + {2'b00, in_valid};
 
   always_ff @(posedge clk_host) begin
+    if (in_valid & rst_host_n) begin
+      storage[write_bin[1:0]] <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
     if (!rst_host_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        storage[i] <= '0;
-      end
       write_bin <= '0;
       write_gray <= '0;
     end else if (in_valid) begin
-      storage[write_bin[1:0]] <= in_data;
       write_bin <= write_bin_next;
       write_gray <= to_gray(write_bin_next);
     end
@@ -129,8 +137,9 @@ module top_cfg_infifo #(
   end
 
   // Hand packets to the master in order
-  // A host reset clears the storage at a host edge while the synchronized write pointer still
-  // shows the packet, so the offer is also gated by the link reset, which asserts at once.
+  // A host reset returns the write pointer to zero, which must never read as packets. The link reset
+  // gates the compare two or three core edges after rst_host_n falls, and the cleared pointer comes
+  // no earlier, because it changes at a later host edge and then passes two core stages as well.
   assign packet_valid = rst_core_n & (read_gray != write_gray_sync);
   assign packet_data = storage[read_bin[1:0]];
   assign take = packet_valid & packet_ready;

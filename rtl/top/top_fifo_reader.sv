@@ -114,6 +114,8 @@ module top_fifo_reader
   assign bypass = refill & (count == 2'd0);
 
   // Drop all but the offered beat when the core side resets
+  // The flush acts on the second or third host edge after rst_core_n falls. A beat that the core side
+  // shows after the reset loads hout_data on the fourth edge at the earliest, so it is never offered.
   assign flush = (state == READ_STREAM) & !rst_link_n;
 
   always_ff @(posedge clk_host) begin

@@ -181,7 +181,9 @@ module top_fifo_writer (
     end
   end
 
-  assign mem_wen = write_valid;
+  // Write nothing in reset. A core reset can leave write_valid set and the address half cleared for
+  // one edge, and the host side goes on reading beats already shown until it sees the reset.
+  assign mem_wen = write_valid & rst_link_n;
   assign mem_waddr = write_bin[6:0];
   assign mem_wdata = write_data;
 
