@@ -186,14 +186,15 @@ def clock_pins(cell):
     return [pin for pin in cell["connections"] if pin in CLOCK_PINS]
 
 
-def analyse(netlist, clocks, own_reset):
+def analyse(netlist, clocks, own_reset, ports_at_once=()):
     """Faults of every reset that asserts asynchronously to a clock domain and reaches its logic.
 
     A reset asserts asynchronously to domain C when it is another domain's reset pin, or comes
     from a synchronizer of another clock. It may reach the data or enable of one bit of C through
     logic, the flop that takes it in. Elsewhere it may only clear flops at once or reset them to a
     constant, because flops that use it as data can see the assertion at different edges.
-    Output ports count as flops of the domains whose state drives them.
+    Output ports count as flops of the domains whose state drives them, except the ports that
+    the specification withdraws at once on a reset (ports_at_once), which no flop of the block reads.
     """
     resets = set(own_reset.values())
     faults = []
@@ -262,7 +263,10 @@ def analyse(netlist, clocks, own_reset):
             reached = []
             if bit in port_domain:
                 label, domains = port_domain[bit]
-                reached += [(clock, "data", f"port {label}") for clock in domains]
+                if label.split("[")[0] in ports_at_once:
+                    print(f"port {label} follows {describe(netlist, source)} at once, as specified")
+                else:
+                    reached += [(clock, "data", f"port {label}") for clock in domains]
             for name, pin, index in netlist.readers[bit]:
                 cell = netlist.cells[name]
                 if not netlist.state(name):
@@ -327,6 +331,8 @@ def main():
     parser.add_argument("--domain", action="append", required=True, metavar="CLOCK=RESET",
                         help="a clock port and the reset port of its own domain")
     parser.add_argument("--work", required=True, help="folder for the elaborated netlist and its log")
+    parser.add_argument("--port-at-once", action="append", default=[], metavar="PORT",
+                        help="an output port that the specification withdraws at once on a reset")
     parser.add_argument("--expect", help="file of the faults that a bad case must show")
     options = parser.parse_args()
 
@@ -339,7 +345,10 @@ def main():
         if sorted(own_reset) != sorted(clocks) or sorted(own_reset.values()) != sorted(resets):
             raise RuntimeError(f"--domain pairs {own_reset} do not cover the clocks {clocks} and resets {resets}")
         netlist = Netlist(*elaborate(design, options.models, pathlib.Path(options.work)))
-        faults = analyse(netlist, clocks, own_reset)
+        for port in options.port_at_once:
+            if port not in netlist.ports or netlist.ports[port]["direction"] != "output":
+                raise RuntimeError(f"--port-at-once {port} is not an output port of {design['top']}")
+        faults = analyse(netlist, clocks, own_reset, set(options.port_at_once))
     except (OSError, ValueError, KeyError, RuntimeError) as error:
         print(f"FAIL the check could not run: {error}")
         return 1

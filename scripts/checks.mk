@@ -44,9 +44,12 @@ four-state-bad:
 	$(call xcheck,build/xcheck_bad,--plusarg undriven_host_reset)
 
 # Hold each reset to one flop of every other clock domain, on the top's elaborated RTL
+# hin_ready is withdrawn at once on either reset, as the interface specification requires, and no
+# flop of the block reads it.
 reset-crossings:
 	$(PYTHON) scripts/check_reset_crossings.py --design designs/igr_top.json --models $(wildcard tb/models/*.v) \
-	  --domain clk_core=rst_core_n --domain clk_host=rst_host_n --work build/reset_crossings
+	  --domain clk_core=rst_core_n --domain clk_host=rst_host_n --port-at-once hin_ready \
+	  --work build/reset_crossings
 
 # See the check fail on a small design whose domain gates an enable with the other's reset
 reset-crossings-bad:
