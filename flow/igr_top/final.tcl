@@ -6,6 +6,41 @@ open_stage route $sdc_func $repair_corners
 set_propagated_clock [all_clocks]
 run_hook final
 
+# Trade hold margin for setup on the last near-critical paths
+# Hold buffers from the earlier repairs can stay on paths whose hold margin later grew with the
+# tree's balance, so a path into a lane can miss setup with tens of ps of hold to spare. Their
+# regular-Vt masters are swapped for the low-Vt twins of the same footprint, which leaves the wiring
+# as it is, and a swap that takes hold at FF below the floor is undone. The floor covers the lanes'
+# later clock pins in sign-off's extraction and the flat reading of their input registers, with the
+# routed hold margin on top (lane_hold_uncertainty in setup.tcl). The target adds to the setup
+# margin the 6.6 ps by which the lane's flow views, which this stage reads, can be optimistic at its
+# input registers (run r22).
+set closure_setup_target 12
+set closure_hold_floor 25
+tool_step extraction_rules
+tool_step extract
+set swapped 0
+set kept 0
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $closure_setup_target] {
+  set endpoint [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+    set master [get_property $cell ref_name]
+    if {![string match BUF*_ASAP7_75t_R $master]} continue
+    replace_cell [get_full_name $cell] [string map {_75t_R _75t_L} $master]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner FF -to $endpoint] 0] slack]
+    if {$hold < $closure_hold_floor} {
+      replace_cell [get_full_name $cell] $master
+      incr kept
+    } else {
+      incr swapped
+    }
+  }
+}
+puts "closure: $swapped hold buffers swapped to low Vt, $kept kept for hold"
+
 # Fill the gaps in the rows
 filler_placement $filler_cells
 global_connect
