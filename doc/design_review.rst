@@ -153,12 +153,13 @@ last passed, or says that it has not run yet.
      - ``rx_valid`` stops at a codeword boundary in mid-frame. The frame stays open, its SOF holds
        the watermark and the merge stops for every lane.
      - high
-     - Sixteen consecutive invalid cycles end the lock, the open frame aborts and the watermark
-       follows the counter again.
+     - Sixteen consecutive invalid cycles, locked or hunting, return the lock to hunting and raise
+       the loss-of-lock flag, so the open frame aborts and the watermark follows the counter again.
      - ``lane +test=limits``, sixteen invalid cycles with a frame open across a codeword
-       boundary, and ``+test=wrap``, ``rx_valid`` stopped for 15 and for 16 cycles on lane 3
-       while the other lanes run
-     - passes, r03
+       boundary, ``+test=wrap``, ``rx_valid`` stopped for 15 and for 16 cycles on lane 3
+       while the other lanes run, and ``+test=silence``, a frame open on a hunting lane whose
+       stream stops for good
+     - passes, r24
    * - S3
      - After a core reset the host side fills a cut record with zero words, and the host cannot
        tell the filler from frame data.
@@ -175,8 +176,11 @@ last passed, or says that it has not run yet.
      - ``lane +test=lock`` in both revisions: a root miss, 16 damaged symbols and failures in
        pairs while locked (no slip), threshold 5 with six-error codewords alone and three in a
        row (no slip), then three true failures in a row (one slip, hunting, relock). The ECO
-       revision's ``+test=threshold`` adds four marked codewords in a row.
-     - passes, r05
+       revision's ``+test=threshold`` adds four marked codewords in a row, and ``shift_one`` and
+       ``shift_two`` threshold-marked root misses after a stream shift (one slip a word). ``lane
+       +test=pause``, ``pause_twice`` and ``hunt_stop`` judge codewords whose words span a long
+       pause.
+     - passes, r24
    * - S5
      - A beat holding the end of a record waits for three more words, so the record is held back
        through a quiet period.

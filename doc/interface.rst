@@ -489,8 +489,9 @@ Abort record
 When a core reset empties the host FIFO while the words sent so far end inside a record, the host
 side completes that record with zero words to the length given in its first word, then sends one
 abort record, then fills the beat with null words. It does this even while ``rst_core_n`` is still
-low. At a record boundary nothing is added. The beat on ``hout_data`` when the reset came is sent
-as it was.
+low. At a record boundary nothing is added. The host side acts on the reset at the second or third
+``clk_host`` edge after ``rst_core_n`` falls. Beats shown before then keep leaving, and the beat on
+``hout_data`` at that edge is sent as it was.
 
 Register ring
 =============
@@ -640,8 +641,10 @@ Top registers (station 0)
 
 The core side stops taking record and response words while it sees more than 122 beats in use,
 and beats already under way can still take ``HOST_STATUS`` [7:0] to 128. ``HOST_STATUS`` [31:16]
-counts a host reset only when it is asserted after the core side has left reset, so a host reset
-that overlaps a core reset is not counted.
+counts each host reset once, when the core side sees it at the second or third ``clk_core`` edge
+after ``rst_host_n`` falls. A host reset that the core side sees while a core reset is asserted or
+being released is not counted, and a core reset clears the count, so a host reset that overlaps a
+core reset is never counted.
 
 Lane registers (stations 1 to 4)
 --------------------------------

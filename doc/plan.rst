@@ -740,21 +740,22 @@ from what the reset must clear.
    * - lane pipeline register
      - 1 core
      -
-   * - other side's FIFO half sees the reset through its own synchronizer
-     - 2 host
-     - 2 core
+   * - other side's FIFO half sees the reset through its own synchronizer, which asserts at the
+       second or third edge, and resets its flops at the next
+     - 4 host
+     - 4 core
    * - Gray pointers cross both two-flop synchronizers, with one edge for phase
      - 3 host
      - 3 core
    * - longest chain, own steps then the crossing (the other rows overlap it)
-     - 4.6 ns
-     - 3.7 ns
+     - 6.3 ns
+     - 5.1 ns
    * - minimum length
      - 24 ns
      - 24 ns
 
 The 24 ns cover at least 16 cycles of each clock (13.3 ns of ``clk_host`` and 11.0 ns of
-``clk_core``) and about five times the need. ``hin_ready`` rises within 8 ``clk_host`` cycles
+``clk_core``) and nearly four times the need. ``hin_ready`` rises within 8 ``clk_host`` cycles
 after the later reset pin rises, and a packet offered in that first cycle is executed normally.
 
 Scan
