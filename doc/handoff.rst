@@ -6,7 +6,9 @@ Chip integration places ``igr_top`` twice, one instance for each direction of th
 ports. ``make handoff`` gathers the views that it needs for both revisions, the base revision in
 ``build/handoff/base`` and the degree-threshold ECO in ``build/handoff/eco``. Each folder holds the
 views of ``igr_top`` and of ``igr_lane``, a ``manifest.json`` and a ``SHA256SUMS`` file. Nothing of
-it is committed. The release record carries the manifest's checksums.
+it is committed. The release record carries the manifest's checksums. The figures below were
+measured on the release layouts (runs r19 to r23), and the views of the layouts rebuilt in run r24
+have not been gathered yet.
 
 Views
 =====

@@ -56,7 +56,7 @@ you balance the PHY's tree against. Every port budget counts from the mean arriv
 at the block's registers, so the PHY's launching registers and the other instance's registers
 must be clocked at that mean arrival. Budget the full 650 ps, because a later layout may use it.
 
-.. list-table:: Clock arrival measured in run r19 (sign-off parasitics)
+.. list-table:: Clock arrival measured in run r24 (sign-off parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -65,20 +65,20 @@ must be clocked at that mean arrival. Budget the full 650 ps, because a later la
      - FF
      - limit
    * - ``clk_core``, corner pin to any flop
-     - 556 to 609 ps
-     - 330 to 405 ps
+     - 581 to 642 ps
+     - 351 to 429 ps
      - 650 ps
    * - ``clk_core``, skew across the block
-     - 53 ps
-     - 75 ps
+     - 61 ps
+     - 79 ps
      - 120 ps
    * - ``clk_core``, skew inside a partition
-     - 30 ps
-     - 22 ps
+     - 34 ps
+     - 20 ps
      - 60 ps
 
 ``clk_host`` (833.3 ps) enters at the north centre and serves only the host logic there. Its
-tree reached the host flops in 102 to 112 ps at SS on sign-off's parasitics in run r19. The two
+tree reached the host flops in 101 to 112 ps at SS on sign-off's parasitics in run r24. The two
 clocks are asynchronous to each other. In scan shift both run at 10 ns.
 
 Port budgets
@@ -179,26 +179,27 @@ from a bump array over the whole block.
      - VSS
    * - lane, inside the partition
      - 1%
-     - 0.86% (6.05 mV), run r16
-     - 0.87% (6.11 mV), run r16
+     - 0.86% (6.05 mV), run r24
+     - 0.87% (6.11 mV), run r24
    * - top, with the lanes' power
      - 2%
-     - 1.61% (11.3 mV), run r19
-     - 1.81% (12.6 mV), run r19
+     - 1.62% (11.3 mV), run r24
+     - 1.81% (12.7 mV), run r24
    * - sum
      - 3%
-     - 2.47%
+     - 2.48%
      - 2.68%
 
-The whole instance draws 407 mW in the top's sustained workload (run r19, an estimate), of which
-each lane draws 77.9 mW.
+The whole instance draws 407 mW in the top's sustained workload (run r24, an estimate), of which
+each lane draws 77.8 mW.
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_host_n`` are active low, asserted asynchronously and released through a
-synchronizer in each domain inside the block. No order is required between them or between the
-two instances. Hold each pin low for at least 24 ns with both clocks running. ``hin_ready`` rises
+synchronizer in each domain inside the block. Each pin resets its own domain at once, and the other
+domain acts on it at the second or third edge of its own clock. No order is required between them
+or between the two instances. Hold each pin low for at least 24 ns with both clocks running. ``hin_ready`` rises
 within 8 ``clk_host`` cycles after the later of the two pins rises, and a packet offered in that
 first cycle is taken. What each reset does alone is given in the interface specification,
 section Resets. Keep ``test_mode`` low in the functional mode, because it holds the synchronized
@@ -302,14 +303,14 @@ differ only inside the lanes.
      - reads 15, writes ignored
      - RW, reset 15, which leaves the marking off
    * - lane layout
-     - run r16
-     - base layout with 58 cells added and none moved, run r18
+     - run r24
+     - base layout with 58 cells added and none moved, run r24
    * - lane sign-off
-     - SIGNOFF PASS, run r16, and with the release bars, run r21
-     - SIGNOFF PASS, run r20, and with the release bars, run r21
+     - SIGNOFF PASS, run r24
+     - SIGNOFF PASS, run r24
    * - top sign-off
-     - SIGNOFF PASS, run r19, and with the release bars, run r21
-     - SIGNOFF PASS, run r20
+     - SIGNOFF PASS, run r24
+     - not yet judged on the r24 layout
 
 Software written for either revision runs on both, because the threshold resets to 15.
 
@@ -330,21 +331,26 @@ open. A miss is a target that the design does not meet yet.
      - what stands in
    * - ``eco-arcs``
      - miss
-     - the ECO lane's ``cap_data[46]`` clock-to-output arcs move by up to 1.10 ps at SS against
-       the base lane's views, where the project allows 1 ps for arcs that the ECO does not touch
-       (run r18), and by 1.01 ps between the two lanes' sign-off views (run r23)
+     - the ECO lane's ``rst_core_n`` hold constraint at SS is 4.07 ps more demanding than the base
+       lane's, where the project allows 1 ps for arcs that the ECO does not touch (run r24)
      - the ECO top is timed with the ECO lane's own views
+   * - ``clock_tree_SS_func_top_slew``, ``clock_tree_SS_shift_top_slew``
+     - miss
+     - five pins of the top's register tree reach 92.0 ps of clock-path slew at SS, against the
+       design plan's 85 ps (run r24)
+     - sign-off's clocks and electrical items pass
+   * - ``igr_top_route_setup``, ``igr_top_final_setup``
+     - flow figure
+     - the flow's extraction reads -0.8 ps of setup at SS on ``trig_in`` (run r24)
+     - sign-off reads +2.0 ps on the same path
 
 Flat timing of the whole block (the top with the four lanes as netlists, on sign-off's
-parasitics) passes at SS and FF in both modes since run r22: +1.7 ps of setup at SS on
-``rx_data[72]`` into lane 1 and +3.4 ps of hold at FF on ``trig_in``, with the port budgets
-counted from the reference registers that sign-off's run of the top chose. Since commit b870624
-the top's sign-off reads lane views written from the lane run's parasitics, and run r23 passed
-with them on the same layout (+2.2 ps of setup at SS on ``rx_data[72]`` into lane 1, +3.4 ps of
-hold at FF).
+parasitics) passes at SS and FF in both modes in run r24: +2.0 ps of setup at SS and +7.8 ps of
+hold at FF, both on ``trig_in``, with the port budgets counted from the reference registers that
+sign-off's run of the top chose.
 
-Release 1.0 (commit aa98271) is signed off with the release bars for the lane, the top and the
-ECO lane (run r21, from a clean clone); the ECO top's last whole run is r20, on the same layout.
-The hand-off views of both revisions match their routed tops within 2 ps at every port.
+The layouts of run r24 carry the lock and reset crossing repairs made after release 1.0 (commit
+aa98271), whose layouts and views they replace. ``make handoff`` has not been run on them, so
+the hand-off figures of doc/handoff.rst are those of the release layouts.
 
 No chip-level timing of the trigger link or of the PHY boundary has been run with these views.

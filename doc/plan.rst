@@ -1151,6 +1151,18 @@ that needs it, and leaves the outlines as they are.
      - a frame open on a hunting lane whose stream stopped was never aborted, and its
        ``cap_watermark`` held the merge of every lane
      - none
+   * - the merge-order assertion starts again at a preset (assertion only)
+     - a legal preset that moves the count back fired it at the next record
+     - none
+   * - each domain takes the other's reset through a synchronizer that asserts at its own clock
+       edge, ``hin_ready`` keeps a synchronizer of its own, packets are taken on the registered
+       offer, the inbound FIFO's storage has no reset, and the host FIFO's macro is not written
+       in reset
+     - the other domain's reset asserted between clock edges and was read as data by flops that
+       it does not reset: the configuration master could execute a packet twice or a mix of two,
+       the host reset count could miss or double a reset, and the host side's flush could send
+       beats out of order
+     - four top flops more
 
 Functional ECO
 ==============

@@ -335,6 +335,16 @@ Runs
      - not routed again
      - as r21
      - as r21
+   * - r24
+     - both levels of both revisions rebuilt after the lock and reset crossing repairs
+     - sign-off of the lane, ECO lane and top, SIGNOFF PASS
+     - +5.7 ps lane, +2.2 ps ECO lane, +2.0 ps top (sign-off)
+     - 0
+     - +7.5 ps lane and ECO lane, +7.8 ps top (sign-off)
+     - 109 top gcell edges after global routing, cleared by detailed routing
+     - 0 router markers
+     - 74,191 and 39,052 synthesized
+     - 13,421 um2 lane, 7,670 um2 top
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
