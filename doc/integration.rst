@@ -310,7 +310,7 @@ differ only inside the lanes.
      - SIGNOFF PASS, run r24
    * - top sign-off
      - SIGNOFF PASS, run r24
-     - not yet judged on the r24 layout
+     - SIGNOFF PASS, run r24
 
 Software written for either revision runs on both, because the threshold resets to 15.
 

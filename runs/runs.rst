@@ -337,10 +337,10 @@ Runs
      - as r21
    * - r24
      - both levels of both revisions rebuilt after the lock and reset crossing repairs
-     - sign-off of the lane, ECO lane and top, SIGNOFF PASS
-     - +5.7 ps lane, +2.2 ps ECO lane, +2.0 ps top (sign-off)
+     - sign-off of all four configurations, SIGNOFF PASS
+     - +5.7 ps lane, +2.2 ps ECO lane, +2.0 ps top and ECO top (sign-off)
      - 0
-     - +7.5 ps lane and ECO lane, +7.8 ps top (sign-off)
+     - +7.5 ps lane and ECO lane, +7.8 ps top and ECO top (sign-off)
      - 109 top gcell edges after global routing, cleared by detailed routing
      - 0 router markers
      - 74,191 and 39,052 synthesized

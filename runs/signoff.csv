@@ -44,16 +44,16 @@ igr_top,timed_endpoints,45755
 igr_top,wire_length_um,691216
 igr_top_eco,bench_codeword_cycles,136
 igr_top_eco,bench_fec_latency_cycles,176
-igr_top_eco,cell_area_um2,7545.14
+igr_top_eco,cell_area_um2,7669.56
 igr_top_eco,core_area_um2,184263
 igr_top_eco,die_area_um2,186332
 igr_top_eco,excepted_endpoints,425
 igr_top_eco,exceptions,18
-igr_top_eco,hold_slack_ns,0.003393
+igr_top_eco,hold_slack_ns,0.007792
 igr_top_eco,max_delays_ns,0.6896
 igr_top_eco,period_ns,0.6896
-igr_top_eco,power_mw,407.105
-igr_top_eco,setup_slack_ns,0.002233
-igr_top_eco,synth_cells,38955
-igr_top_eco,timed_endpoints,45741
-igr_top_eco,wire_length_um,628566
+igr_top_eco,power_mw,406.835
+igr_top_eco,setup_slack_ns,0.002004
+igr_top_eco,synth_cells,39052
+igr_top_eco,timed_endpoints,45755
+igr_top_eco,wire_length_um,691216
