@@ -87,7 +87,8 @@
       "+test=windows",
       "+test=restarts",
       "+test=silence",
-      "+test=presets"
+      "+test=presets",
+      "+test=hunt"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,7 +87,8 @@
       "+revision=eco +test=windows",
       "+revision=eco +test=restarts",
       "+revision=eco +test=silence",
-      "+revision=eco +test=presets"
+      "+revision=eco +test=presets",
+      "+revision=eco +test=hunt"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2107,6 +2107,85 @@ def build_presets(seed):
     return case
 
 
+def build_hunt(seed):
+    """Every lane starts a few words past a codeword boundary after the reset and must slip to
+    lock. Each codeword that it decodes on a wrong alignment is marked by the gap rule, so only
+    the decode failures of codewords of the current alignment move it, and a root miss never
+    does."""
+    case = Case("hunt", seed)
+    rng = case.rng
+    start_run(case, 40000)
+    lanes = Lanes(case)
+    cw_words = stream.CW_WORDS
+    slips_needed = {0: 2, 1: 5, 2: 3, 3: 4}
+
+    # Idle codewords for the hunt and the lock, then frames on every lane
+    lanes.preamble(2 * max(slips_needed.values()) + 11)
+    medium_traffic(lanes, rng, lanes.tx[0].slots + 1400)
+    lanes.align()
+    lanes.idle(120)
+
+    # Start k words short of a boundary and stretch the middle of stream codewords 1 to 2k
+    # Every slip acts two codewords after the failure that caused it, so a lane that slips on
+    # each failure of its current alignment decodes codewords 2k - 1 and earlier misaligned
+    # and reaches the boundary at codeword 2k + 1 of the stream.
+    offsets = {lane: cw_words - k for lane, k in slips_needed.items()}
+    extra_gaps = {lane: {m * cw_words + cw_words // 2: 3 for m in range(1, 2 * k + 1)}
+                  for lane, k in slips_needed.items()}
+    segment = Segment(case, lanes, offsets=offsets, extra_gaps=extra_gaps)
+    segment.run_lanes(capture_writes())
+    base = segment.place()
+
+    # Hold the case to its purpose: every misaligned codeword fails by the gap rule alone, and the
+    # lane locks once with exactly k slips on the first codeword of the stream's boundaries
+    lock_cycles = []
+    for lane, k in slips_needed.items():
+        result = segment.results[lane]
+        aligned = segment.streams[lane].word_cycle[(2 * k + 1) * cw_words]
+        before = [c for c in result.codewords if c.first_cycle < aligned]
+        if not before or any(not c.failed or c.root_miss for c in before):
+            raise ValueError(f"hunt: lane {lane} decodes a misaligned codeword that the gap rule "
+                             "does not mark")
+        if not any(c.first_cycle == aligned for c in result.codewords):
+            raise ValueError(f"hunt: lane {lane} does not reach the boundary at stream codeword "
+                             f"{2 * k + 1}")
+        # The run of invalid cycles at the end returns it to hunting
+        events = [kind for _, kind in result.lock_events]
+        if events != ["slip"] * k + ["locked", "hunting"] \
+                or result.lock_events[-1][0] < max(segment.streams[lane].word_cycle.values()):
+            raise ValueError(f"hunt: lane {lane} gives lock events {events}")
+        lock_cycles.append(result.lock_events[-2][0])
+    first_sof = min(r.captured[0].sof_cycle for r in segment.results if r.captured)
+    status_cycle = max(lock_cycles) + 3 * cw_words
+    if first_sof < status_cycle + 200 or sum(len(r.captured) for r in segment.results) < 20:
+        raise ValueError(f"hunt: the frames do not follow the lock ({lock_cycles}, {first_sof})")
+    print(f"hunt: locked at {lock_cycles}, status read at {status_cycle}, first SOF at {first_sof}")
+
+    case.start(base, segment.length, 0, at_edge=3, clear=True)
+    configure_capture(case)
+    case.sync()
+    case.check_line(base + first_sof - LANE_LATENCY)
+    top_run = TopRun()
+    expect_records(case, top_run.events(segment_events(segment)))
+
+    # Read the lock of every lane three codewords after the last one locks
+    case.note("locked")
+    case.wait_line(base + status_cycle)
+    for lane in range(4):
+        case.read(lane_station(lane), lanemodel.LOCK_STATUS,
+                  segment.results[lane].lock_status(status_cycle))
+    case.op(OP_WAIT_RESPONSES, value=4000)
+    case.check_line(base + first_sof - LANE_LATENCY)
+
+    case.op(OP_WAIT_STIMULUS)
+    case.drain(0)
+    counter_reads(case, segment)
+    top_reads(case, top_run)
+    case.op(OP_WAIT_RESPONSES, value=20000)
+    case.end()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "xtag": build_xtag,
@@ -2117,6 +2196,7 @@ BUILDERS = {
     "restarts": build_restarts,
     "silence": build_silence,
     "presets": build_presets,
+    "hunt": build_hunt,
 }
 
 
