@@ -116,8 +116,8 @@ Sign-off
 ========
 
 Each configuration ran ``signoff run signoff/CONFIG.toml --record`` in the main build folder, one
-at a time (``-j 11`` for the lanes, ``-j 13`` for the tops). Every input that the three finished
-runs list in their reports, and of the ECO top's, is byte for byte that of commit 86df6e3.
+at a time (``-j 11`` for the lanes, ``-j 13`` for the tops). Every input that the four
+runs list in their reports is byte for byte that of commit 86df6e3.
 
 .. code-block:: text
 
@@ -223,6 +223,22 @@ stage setup figures of the flow (-0.8 ps on ``trig_in``).
 
 A clean clone of commit 86df6e3 with an empty build folder (``make -j2 all eco-layout``, 8
 threads a session) built the four GDS files byte for byte as the main build did.
+
+After the runs
+==============
+
+Survivor 8 of the top's draw inverts the lock's test of the current alignment on a fail pulse
+(``lane_lock.sv``). The top bench run ``hunt`` (commit 46da070) starts the four lanes 2, 5, 3 and
+4 words short of a codeword boundary, with three invalid cycles inside each early codeword, so
+that every misaligned codeword is gap-marked and only fail pulses move the lock; it then checks
+``LOCK_STATUS`` exactly and 160 frame records. It passes on the RTL (seeds 1 to 5), and in a
+partial run of the mutants item (``--only mutants``, own folder, stopped after 30 of the 50
+mutants) it failed on mutant 8::
+
+    BENCH FAIL frame record mismatch at record 0 (phase 0, lane 0): 23 words ..., expected 28 words ...
+
+The four whole runs above predate ``hunt``, so their mutant counts do not include it. Mutants 11
+and 16 survived that partial run again.
 
 Not run
 =======
