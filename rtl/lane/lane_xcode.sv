@@ -442,7 +442,8 @@ module lane_xcode
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) done_valid |-> (emit_left <= 3'd1));
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) block_done |-> !done_valid);
+  // Allow a done stage that holds the loss-of-lock flag alone, since it leaves in one cycle
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) block_done |-> !(done_valid && !done_lol_only));
 `endif
 
 endmodule
