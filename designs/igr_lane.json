@@ -56,7 +56,8 @@
       "+test=reset",
       "+test=pause",
       "+test=pause_twice",
-      "+test=hunt_stop"
+      "+test=hunt_stop",
+      "+test=lol_block"
     ]
   },
   "spec": "doc/plan.rst",

@@ -678,6 +678,159 @@ def run_hunt_stop():
     return run
 
 
+def block_word(block):
+    """Word of a codeword that holds the last bit of one of its 257b blocks."""
+    return (257 * block + 256) // stream.WORD_BITS
+
+
+LOL_FRAME_BYTES = 1200
+
+
+def silent_codeword(tx):
+    """Append twenty 257b blocks that scramble to zero, so that every word of
+    the codeword, parity included, is zero."""
+    if tx.slots % stream.SLOTS_PER_CODEWORD:
+        raise ValueError("a silent codeword must start on a codeword boundary")
+    encoded = stream.encode(clone_tx(tx))
+    history = encoded.blocks257[-1] >> (257 - 58) if encoded.blocks257 else 0
+    tx.raw257(((history ^ (history >> 19)) & stream.MASK58) << 1)
+    for _ in range(stream.BLOCKS_PER_CODEWORD - 1):
+        tx.raw257(0)
+
+
+def loss_before_block(run, traffic, name, block, with_frame):
+    """Sixteen invalid cycles in codeword N of a locked lane, ending just before
+    the word that completes 257b block `block`, so that the loss-of-lock flag
+    is followed at once by a completed block. With with_frame a 1,200-byte
+    frame starts in codeword N-1 and runs on into N. The PHY repeats the first
+    word of N+1, so that the slip on N's gap mark finds the boundary again and
+    the lane locks within a few codewords."""
+    tx = run.tx
+    tx.pad_codeword()
+    codeword = tx.slots // stream.SLOTS_PER_CODEWORD + 1
+    frame = None
+    if with_frame:
+        tx.align_slot(4)
+        frame = len(tx.frames)
+        tx.frame(fc.resize(traffic.mix(1)[0], LOL_FRAME_BYTES, run.rng), idles=0)
+    while tx.slots < (codeword + 1) * stream.SLOTS_PER_CODEWORD:
+        tx.idle()
+
+    # Send N+1 as zero words. The slip drops one of its words, and the
+    # specification leaves open which one, so the lane's misaligned codeword
+    # must decode alike whichever word that is.
+    silent_codeword(tx)
+    while tx.slots < (codeword + 9) * stream.SLOTS_PER_CODEWORD:
+        tx.idle()
+    word = codeword * CW_CYCLES + block_word(block)
+    run.gaps[word] = lane.LOSS_OF_LOCK_INVALID
+    run.slips[(codeword + 1) * CW_CYCLES] = "repeat"
+    run.mark(name)
+    run.read((name, 0), lane.LOCK_STATUS)
+    return {"name": name, "codeword": codeword, "block": block, "word": word,
+            "frame": frame}
+
+
+def check_loss_before_block(run, placement):
+    """Check that the case does what it says, from the stimulus and the model."""
+    name = placement["name"]
+    first = placement["codeword"] * CW_CYCLES
+    word = placement["word"]
+    if word % CW_CYCLES != block_word(placement["block"]):
+        raise ValueError(f"lol_block {name}: word {word % CW_CYCLES} does not complete a block")
+
+    # Stimulus: words 0 to W-1 back to back, sixteen invalid cycles, word W
+    start = run.stream.word_cycle[first]
+    before = run.stream.word_cycle[word - 1]
+    after = run.stream.word_cycle[word]
+    if before - start != word - 1 - first or after - before != lane.LOSS_OF_LOCK_INVALID + 1:
+        raise ValueError(f"lol_block {name}: the gap is not sixteen cycles right before "
+                         f"word {word - first} of codeword {placement['codeword']}")
+    if any(valid for valid, _ in run.cycles[before + 1:after]):
+        raise ValueError(f"lol_block {name}: a valid word inside the gap")
+    loss = after - 1
+
+    # Model: locked at the gap, the flag on its sixteenth cycle, the codeword marked
+    result = run.result
+    if not result.lock_status(start) & 1:
+        raise ValueError(f"lol_block {name}: the lane is not locked at the gap")
+    if loss not in [when for when, kind in result.lock_events if kind == "hunting"]:
+        raise ValueError(f"lol_block {name}: no loss of lock on the sixteenth cycle")
+    cut = [c for c in result.codewords if c.first_cycle == start]
+    if not cut or cut[0].status != lane.FEC_MARKED:
+        raise ValueError(f"lol_block {name}: the codeword across the gap is not marked")
+    span = cut[0].last_cycle - cut[0].first_cycle + 1
+    silent = run.stream.encoded.words[first + CW_CYCLES:first + 2 * CW_CYCLES]
+    if any(silent):
+        raise ValueError(f"lol_block {name}: codeword {placement['codeword'] + 1} is not silent")
+
+    # Before block 0 the frame is still open, so the flag closes it. After a
+    # later block the marked codeword has already closed it with a line error.
+    closed = [f for f in result.frames if f.end_cycle == loss]
+    if placement["frame"] is None:
+        if closed:
+            raise ValueError(f"lol_block {name}: a frame is open at the gap")
+        state = "no frame open"
+    else:
+        sof = run.stream.sof_cycles[placement["frame"]]
+        end = run.stream.end_cycles[placement["frame"]]
+        spans = end is not None and end > after
+        if not start - CW_CYCLES <= sof < start or (placement["block"] == 0 and not spans):
+            raise ValueError(f"lol_block {name}: the frame does not span the gap")
+        ended = [f for f in result.frames if f.sof_cycle == sof]
+        reason = ended[0].abort_reason if ended else None
+        wanted = lane.ABORT_LOSS_OF_LOCK if placement["block"] == 0 else lane.ABORT_LINE
+        if reason != wanted or bool(closed) != (placement["block"] == 0):
+            raise ValueError(f"lol_block {name}: the frame across the gap ends with abort "
+                             f"reason {reason}, expected {wanted}")
+        state = f"frame closed with abort reason {reason} after {len(ended[0].data)} bytes"
+    return (f"{name}: gap after word {word - first - 1} of codeword "
+            f"{placement['codeword']} (block {placement['block']}), codeword spans "
+            f"{span} cycles, {state}")
+
+
+def run_lol_block():
+    """A locked lane's rx_valid drops for sixteen cycles that end one word before
+    the word completing a 257b block. The loss-of-lock flag closes the open
+    frame with abort reason 3, the lane slips once on the gap mark and locks
+    again. Later placements complete other blocks of other codewords."""
+    run = LaneRun("lol_block", 114)
+    rng = run.rng
+    run.write(2, lane.LANE_CTRL, 1)
+    run.read(2, lane.FILTER)
+    run.read(3, lane.LOCK_STATUS)
+    run.preamble()
+    run.mark("locked")
+    run.read(("locked", 0), lane.LOCK_STATUS)
+    traffic = fc.NvmeTraffic(rng)
+    mixed_frames(run, traffic, 8, lengths=(28, 52, 124, 300))
+
+    # Block 0 with a frame open, then two random blocks and the last one
+    placements = []
+    expected = [("locked", 0x0001)]
+    blocks = [0] + rng.sample(range(1, 19), 2) + [stream.BLOCKS_PER_CODEWORD - 1]
+    for n, (block, with_frame) in enumerate(zip(blocks, (True, True, False, True))):
+        name = f"relocked_{n}"
+        placements.append(loss_before_block(run, traffic, name, block, with_frame))
+        expected.append((name, (n + 1) << 8 | 1))
+        mixed_frames(run, traffic, 6, lengths=(28, 52, 124, 300))
+    run.idle_codewords(2)
+    run.mark("end")
+
+    # Keep the PHY's spare cycles out of the codewords that span a gap
+    spanned = {w for p in placements
+               for w in range(p["codeword"] * CW_CYCLES, (p["codeword"] + 2) * CW_CYCLES + 1)}
+    for w, length in stream.phy_gaps(word_count(run.tx), rng).items():
+        if w not in spanned:
+            run.gaps[w] = length
+    run.read_counters(("end", 700))
+    run.build()
+    check_lock(run, expected)
+    for placement in placements:
+        run.notes.append(check_loss_before_block(run, placement))
+    return run
+
+
 def shift_run(name, seed, threshold, words):
     """ECO revision: a locked lane at a low degree threshold, whose stream
     shifts by whole words. The misaligned codewords are threshold-marked and
@@ -1150,7 +1303,8 @@ def main():
     os.makedirs(OUTPUT, exist_ok=True)
     print(f"generating lane vectors, MATCH_TERMS = {MATCH_TERMS}")
     builders = [run_workload, run_fec, run_lock, run_limits, run_sof_phase, run_config,
-                run_match, run_drops, run_pause, run_pause_twice, run_hunt_stop]
+                run_match, run_drops, run_pause, run_pause_twice, run_hunt_stop,
+                run_lol_block]
     if REVISION == "eco":
         builders += [run_threshold, run_shift_one, run_shift_two]
     for builder in builders:
