@@ -60,6 +60,36 @@ tool_step extract
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
+# Note the paths that set the timing of the reset, scan enable and test mode ports
+# The views give each of these ports the worst of its paths, so a few ps of clock delay on the
+# leaf of its register, or a new wire beside one of its nets, move the port's arcs. New sinks on
+# the leaf of u_regs.filter_aborted made the hold constraint of rst_core_n 4.07 ps more demanding
+# (run r24), and a new wire beside a reset buffer's output moved its setup constraint by 1.09 ps.
+# Every path within control_margin of a port's worst setup or hold slack, on either edge, is kept
+# clear like a port path, its register and its cells alike.
+set control_margin 10.0
+set control_registers [dict create]
+foreach port {rst_core_n scan_en test_mode} {
+  foreach {corner delay edge} [concat {*}[lmap corner $repair_corners {
+      list $corner min rise_from $corner min fall_from $corner max rise_from $corner max fall_from }]] {
+    # Ports held by case analysis have no paths, which find_timing_paths reports as an error
+    if {[catch {find_timing_paths -$edge [get_ports $port] -path_delay $delay -corner $corner \
+           -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack} paths] || ![llength $paths]} continue
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+      if {[get_property $path slack] > $worst + $control_margin} break
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {$cell ne ""} { dict set control_registers [plain_name $cell] 1 }
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} { dict set port_cells [plain_name $cell] 1 }
+      }
+    }
+  }
+}
+set port_registers [dict merge $port_registers $control_registers]
+puts "control ports: [dict size $control_registers] registers within $control_margin ps of a worst reset, scan enable or test mode path, [dict size $port_cells] cells on port paths"
+
 # Open the incremental session before any edit
 tool_step eco_open
 
@@ -134,7 +164,9 @@ proc buffer_tree {port} {
 
 # Find the leaf net of a buffer tree, of the given sense, whose driver stands nearest a cell
 # A leaf feeds logic alone, so a load added there stays off the trunk that every path shares.
+# Leaves driven from a port path are passed over, as a load there moves the port's arcs.
 proc nearest_leaf {tree sense inst} {
+  global port_cells
   lassign [$inst getLocation] x y
   set nearest Inf
   set found ""
@@ -149,7 +181,7 @@ proc nearest_leaf {tree sense inst} {
         set leaf 0
       }
     }
-    if {!$leaf || $driver eq ""} continue
+    if {!$leaf || $driver eq "" || [dict exists $port_cells [string map {\\ ""} [$driver getName]]]} continue
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $nearest} {
