@@ -373,8 +373,11 @@ proc unhook_macro_clocks {} {
 
 # Hang each macro's unhooked clock pins on a buffer of its own beside a leaf buffer of their clock
 # The new buffer takes the leaf buffer's input, so the macro is clocked at the registers' depth.
-# A macro clock pin loads as much as twenty flops, which on the leaf net itself came late.
-proc hang_macro_clocks {unhooked master} {
+# A macro clock pin loads as much as twenty flops, which on the leaf net itself came late. The
+# buffer stands at the macro pins, or with stand_at leaf at the leaf buffer, so that the wire out
+# to the macro hangs on its own output. At the pins, three of them put 51 um of wire on one net
+# of the top's tree and took its pins to 92 ps of slew at SS (run r24).
+proc hang_macro_clocks {unhooked master {stand_at pin}} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
@@ -411,16 +414,73 @@ proc hang_macro_clocks {unhooked master} {
       if {$distance < $nearest} {
         set nearest $distance
         set parent $input
+        set leaf_place [list $leaf_x $leaf_y]
       }
     }
     if {$parent eq ""} { error "no leaf of $port near $inst_name" }
+    set place [expr {$stand_at eq "leaf" ? $leaf_place : [list $x $y]}]
     set net [add_clock_buffer macro_clock_buffer_$index $master \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $parent]
+      {*}[lmap value $place { ord::dbu_to_microns $value }] $parent]
     foreach iterm $pins { $iterm connect $net }
     puts [format "%s on macro_clock_buffer_%d, fed from %s, %.1f um away" $inst_name $index \
       [$parent getName] [ord::dbu_to_microns $nearest]]
     incr index
   }
+}
+
+# Worst slew at the input pins of a net, in ps, over the loaded corners
+proc net_input_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Upsize the buffers of the clock trees whose nets reach any pin with more than the target slew
+# Each pass takes every such driver one size up the list, and the next pass reads the result.
+proc repair_clock_slew {target sizes estimate} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set resized 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} continue
+      set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} continue
+      if {[net_input_slew $net] <= $target} continue
+      replace_cell [$driver getName] [lindex $sizes [expr {$size + 1}]]
+      incr resized
+    }
+    if {!$resized} break
+    puts "clock slew: $resized tree buffers one size up, pass $pass"
+    detailed_placement
+    uplevel #0 $estimate
+  }
+  lassign [worst_clock_slew] worst net
+  puts [format "clock slew: worst %.1f ps on %s, target %.1f ps" $worst $net $target]
+  return $worst
+}
+
+# Worst slew at any pin of the clock trees, in ps, and the net that reaches it
+proc worst_clock_slew {} {
+  set worst 0.0
+  set worst_net ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set slew [net_input_slew $net]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net [$net getName]
+    }
+  }
+  return [list $worst $worst_net]
 }
 
 # Latest clock arrival at a pin over the loaded corners, in ps

@@ -74,10 +74,13 @@ tool_step tree_synthesis -clk_nets [list [$register_net getName] clk_host] \
 set_propagated_clock [all_clocks]
 
 # Hang the SRAMs on the register trees, each beside its nearest leaf
-hang_macro_clocks $unhooked $macro_clock_buffer
+hang_macro_clocks $unhooked $macro_clock_buffer leaf
 detailed_placement
 estimate_parasitics -placement
 run_hook clock_tree
+
+# Upsize tree buffers whose nets reach a pin over the slew target
+repair_clock_slew $clock_slew_target $clock_slew_sizes {estimate_parasitics -placement}
 
 # Read the lane's own insertion at the slow corner
 lassign [block_clock_figures build/igr_lane/final.json] lane_early lane_late
@@ -143,5 +146,6 @@ lassign [register_spread clk_host] slow_early slow_late fast_early fast_late
 lappend figures ss_clk_host_ps [spread_figure $slow_early $slow_late] ff_clk_host_ps [spread_figure $fast_early $fast_late]
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+lappend figures clock_slew_ps [format %.1f [lindex [worst_clock_slew] 0]]
 report_stage clock $figures
 save_stage clock

@@ -62,6 +62,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Clock-path slew target of the tree buffers on estimated wires, the constraints' 85 ps less the slew margin
+set clock_slew_target [expr {85.0 * (100 - $slew_margin) / 100}]
+set clock_slew_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tap_tolerance 12.0
 set register_tolerance 30.0
 
