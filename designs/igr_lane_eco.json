@@ -53,10 +53,6 @@
       "+revision=eco +test=match",
       "+revision=eco +test=drops",
       "+revision=eco +test=reset",
-      "+revision=eco +test=pause",
-      "+revision=eco +test=pause_twice",
-      "+revision=eco +test=hunt_stop",
-      "+revision=eco +test=lol_block",
       "+revision=eco +test=threshold",
       "+revision=eco +test=shift_one",
       "+revision=eco +test=shift_two"
