@@ -436,7 +436,7 @@ clean:
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 11
 SIGNOFF_RUNS := igr_lane igr_top igr_lane_eco igr_top_eco
-SIGNOFF_CHECKS := check-floorplan check-stage scan-shift four-state reset-crossings equiv \
+SIGNOFF_CHECKS := check-floorplan check-stage scan-shift four-state reset-crossings equiv lane-bench \
   eco-bench eco-top-bench check-eco eco-arcs scan-shift-eco equiv-eco
 SIGNOFF_LATE_CHECKS := flat-timing clock-tree lane-views
 STEPS := build/signoff_steps

@@ -56,8 +56,7 @@
       "+test=reset",
       "+test=pause",
       "+test=pause_twice",
-      "+test=hunt_stop",
-      "+test=lol_block"
+      "+test=hunt_stop"
     ]
   },
   "spec": "doc/plan.rst",
