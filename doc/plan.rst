@@ -898,6 +898,12 @@ A buffer above each lane with a repeater halfway between them met the limit as w
 stage more and 651 ps of insertion in the flow (run r14). The climb cannot be split, because the
 west margin holds no rows, and at 70 ps it needs no split.
 
+At the top, each SRAM's clock buffer stands beside the leaf buffer whose input it shares, so the
+wire out to the SRAM hangs on its own output. Standing at the SRAM pins, three of them loaded one
+net of the register tree with 51 um of wire and took its pins to 92.0 ps (run r24). Once the SRAMs
+are hung, the clock stage takes the driver of every tree net that reaches a pin over 72 ps on
+estimated wires (85 ps less the 15% slew margin) one size up, at most to BUFx24.
+
 The lane's constraints take the same limit. Its tree lies inside the partition and is part of the
 block's tree, and the lane is hardened and signed off on its own constraints, so only there do its
 own sign-off and its tree builder see the limit. Its tree of run r07 meets it, with 63.2 ps at SS
@@ -1163,6 +1169,12 @@ that needs it, and leaves the outlines as they are.
        the host reset count could miss or double a reset, and the host side's flush could send
        beats out of order
      - four top flops more
+   * - the transcoder's assertion that a completed block never meets a done stage allows a done
+       stage that holds the loss-of-lock flag alone (assertion only)
+     - sixteen invalid cycles that end just before the word completing a 257b block load the
+       done stage with the flag alone, one cycle before the block, which fired the assertion
+       although that stage leaves in one cycle and the records were right
+     - none
 
 Functional ECO
 ==============

@@ -195,13 +195,18 @@ timing. The edits therefore keep off the port paths:
 * the new flops join a clock leaf with no port register on it, since four more sinks delay every
   flop of their leaf;
 * the reset is taken from leaves of its buffer tree beside the new gates, in the polarity that
-  each gate needs, and not from the net behind the port's buffer, which every reset path shares.
+  each gate needs, and not from the net behind the port's buffer, which every reset path shares;
+* the paths that set the arcs of ``rst_core_n``, ``scan_en`` and ``test_mode`` count as port
+  paths: at each corner, edge and check, every path within 10 ps of the port's worst slack keeps
+  its register off the new clock leaf, its nets keep their free tracks, and no reset leaf driven
+  from its cells is taken. A view gives each of these ports the worst of its paths, so four more
+  sinks on the leaf of one such register moved a whole ``rst_core_n`` table by 4.07 ps (run r24).
 
 The port paths here are the nets driven by a cell between a data port and its registers, the
 registers themselves included, and every net with a port. New and rerouted wires on the track
 beside such a wire added 0.1 to 0.3 fF each and moved ``cap_data`` clock-to-output arcs by up to
-3 ps (run r18). With the tracks kept free the worst move is 1.10 ps at SS, on ``cap_data[46]``, and
-the miss stays listed in signoff/pending.
+3 ps (run r18). On the layouts of run r25 the worst move is 0.40 ps at SS (``cap_data[87]``
+clock-to-output) and 0.18 ps at FF, within the 1 ps that ``make eco-arcs`` allows.
 
 Gates that a register's D pin takes over, and the compare, are placed beside that register, and
 the others at the centre of the pins that they connect. The router then places and routes the
