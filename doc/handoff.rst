@@ -6,9 +6,8 @@ Chip integration places ``igr_top`` twice, one instance for each direction of th
 ports. ``make handoff`` gathers the views that it needs for both revisions, the base revision in
 ``build/handoff/base`` and the degree-threshold ECO in ``build/handoff/eco``. Each folder holds the
 views of ``igr_top`` and of ``igr_lane``, a ``manifest.json`` and a ``SHA256SUMS`` file. Nothing of
-it is committed. The release record carries the manifest's checksums. The figures below were
-measured on the release layouts (runs r19 to r23), and the views of the layouts rebuilt in run r24
-have not been gathered yet.
+it is committed. The run record carries the manifest's checksums. The figures below were
+measured on the layouts of run r25 unless a table names an earlier run.
 
 Views
 =====
@@ -95,7 +94,7 @@ timing graph, so only the interpolation of its tables at the constraints' output
 fF, between the tables' points) can differ. In the bad case, a view of another corner, every timed
 figure is off by 4.8 to 279 ps.
 
-.. list-table:: Largest difference, view against routed top, base revision on the r19 layout
+.. list-table:: Largest difference, view against routed top, r25 layout
    :header-rows: 1
 
    * - corner
@@ -103,20 +102,19 @@ figure is off by 4.8 to 279 ps.
      - port and figure
      - ``hout_ready`` hold, view and routed
    * - SS
-     - -0.72 ps
-     - ``trig_out`` hold
-     - -40.22 ps, -40.22 ps
+     - +0.75 ps
+     - ``hout_ready`` setup
+     - -22.58 ps, -22.58 ps
    * - TT
-     - -0.92 ps
+     - -0.52 ps
      - ``trig_out`` setup
-     - -34.40 ps, -34.40 ps
+     - -24.13 ps, -24.13 ps
    * - FF
-     - -0.50 ps
-     - ``trig_out`` setup
-     - -31.67 ps, -31.67 ps
+     - -0.36 ps
+     - ``trig_out`` hold
+     - -24.81 ps, -24.81 ps
 
-These figures come from the base revision's views alone. The ECO revision's views are checked in
-the same way by each ``make handoff``.
+The base and the ECO revision's views gave the same largest differences.
 
 Lane views
 ==========
@@ -137,7 +135,7 @@ safe for the top, so those figures are listed and pass. The script is seen to fa
 Each figure below is the view's slack minus the routed lane's at one port, so a positive figure is
 optimistic.
 
-.. list-table:: Lane views against the routed lane with sign-off's parasitics, r16 layout
+.. list-table:: Lane views against the routed lane with sign-off's parasitics (flow's views on the r16 layout)
    :header-rows: 1
 
    * - views
@@ -160,23 +158,23 @@ optimistic.
      - +3.05 ps, ``ring_out_data[30]`` hold
      - -3.56 ps, ``ring_out_data[30]`` setup
      - 59 of 920
-   * - sign-off's (r23)
+   * - sign-off's (r25)
      - SS
-     - +0.01 ps, ``rx_data[38]`` setup
-     - -0.58 ps, ``cap_data[112]`` setup
+     - +0.01 ps, ``cap_data[40]`` hold
+     - -0.51 ps, ``scan_out[6]`` setup
      - 0 of 920
-   * - sign-off's (r23)
+   * - sign-off's (r25)
      - TT
-     - +0.01 ps, ``rx_data[0]`` setup
-     - -0.47 ps, ``cap_watermark[7]`` setup
+     - +0.01 ps, ``cap_data[95]`` hold
+     - -0.41 ps, ``ring_out_data[6]`` setup
      - 0 of 920
-   * - sign-off's (r23)
+   * - sign-off's (r25)
      - FF
-     - +0.00 ps, ``cap_data[0]`` hold
-     - -0.35 ps, ``cap_data[81]`` setup
+     - +0.00 ps, ``cap_data[101]`` hold
+     - -0.33 ps, ``cap_data[123]`` setup
      - 0 of 920
 
-The ECO lane's sign-off views gave the same bounds in r23 (+0.01 ps and -0.58 ps at SS). The
+The ECO lane's sign-off views gave nearly the same bounds in r25 (+0.01 ps and -0.52 ps at SS). The
 flow's views are optimistic mostly on the hold of the lane's outputs: sign-off's extraction gives
 the lane's nets 14.5% less capacitance than the flow's at the median net (r22), so the flow's
 views place the clock-to-output later than the routed lane has it. With the flow's extraction in place of sign-off's parasitics, the
@@ -194,7 +192,7 @@ the commit (``git rev-parse HEAD`` and whether the tree was clean), the sign-off
 checks of the top and the lane. It also gives the FEC latency and codeword cycles of each sign-off run's bench, measured in
 the sustained workload run among others.
 
-.. list-table:: Sign-off runs and bench figures of ``make handoff`` in run r23
+.. list-table:: Sign-off runs and bench figures of ``make handoff`` in run r25
    :header-rows: 1
 
    * - revision
@@ -204,28 +202,27 @@ the sustained workload run among others.
      - codeword cycles
    * - base
      - ``igr_lane``
-     - PASS (r21)
+     - PASS (r25)
      - 176
      - 136
    * - base
      - ``igr_top``
-     - PASS (r23)
+     - PASS (r25)
      - 176
      - 136
    * - ECO
      - ``igr_lane``
-     - PASS (r21)
+     - PASS (r25)
      - 176
      - 136
    * - ECO
      - ``igr_top``
-     - PASS (r23)
+     - PASS (r25)
      - 176
      - 136
 
 The specification allows 181 cycles of FEC latency and one codeword every 136 valid cycles. The
-checksums of both revisions' files are in the record of run r23.
+checksums of both revisions' files are in the record of run r25.
 
-In run r23, with the lane views and the top views already written, ``make handoff`` took 39 s for
-both revisions. Writing the ECO top's views and their check took 47 s on 4 threads in the same
-build.
+In run r25, with the lane views written by ``make signoff``, ``make handoff`` took 64 s for both
+revisions on 8 threads, the top's views and their checks included.

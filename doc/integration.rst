@@ -56,7 +56,7 @@ you balance the PHY's tree against. Every port budget counts from the mean arriv
 at the block's registers, so the PHY's launching registers and the other instance's registers
 must be clocked at that mean arrival. Budget the full 650 ps, because a later layout may use it.
 
-.. list-table:: Clock arrival measured in run r24 (sign-off parasitics)
+.. list-table:: Clock arrival measured in run r25 (sign-off parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -65,12 +65,12 @@ must be clocked at that mean arrival. Budget the full 650 ps, because a later la
      - FF
      - limit
    * - ``clk_core``, corner pin to any flop
-     - 581 to 642 ps
-     - 351 to 429 ps
+     - 580 to 634 ps
+     - 351 to 423 ps
      - 650 ps
    * - ``clk_core``, skew across the block
-     - 61 ps
-     - 79 ps
+     - 53 ps
+     - 73 ps
      - 120 ps
    * - ``clk_core``, skew inside a partition
      - 34 ps
@@ -78,7 +78,7 @@ must be clocked at that mean arrival. Budget the full 650 ps, because a later la
      - 60 ps
 
 ``clk_host`` (833.3 ps) enters at the north centre and serves only the host logic there. Its
-tree reached the host flops in 101 to 112 ps at SS on sign-off's parasitics in run r24. The two
+tree reached the host flops in 102 to 113 ps at SS on sign-off's parasitics in run r25. The two
 clocks are asynchronous to each other. In scan shift both run at 10 ns.
 
 Port budgets
@@ -179,18 +179,18 @@ from a bump array over the whole block.
      - VSS
    * - lane, inside the partition
      - 1%
-     - 0.86% (6.05 mV), run r24
-     - 0.87% (6.11 mV), run r24
+     - 0.86% (6.05 mV), run r25
+     - 0.87% (6.11 mV), run r25
    * - top, with the lanes' power
      - 2%
-     - 1.62% (11.3 mV), run r24
-     - 1.81% (12.7 mV), run r24
+     - 1.62% (11.3 mV), run r25
+     - 1.81% (12.7 mV), run r25
    * - sum
      - 3%
      - 2.48%
      - 2.68%
 
-The whole instance draws 407 mW in the top's sustained workload (run r24, an estimate), of which
+The whole instance draws 407 mW in the top's sustained workload (run r25, an estimate), of which
 each lane draws 77.8 mW.
 
 Resets
@@ -303,54 +303,31 @@ differ only inside the lanes.
      - reads 15, writes ignored
      - RW, reset 15, which leaves the marking off
    * - lane layout
-     - run r24
-     - base layout with 58 cells added and none moved, run r24
+     - run r25
+     - base layout with 58 cells added and none moved, run r25
    * - lane sign-off
-     - SIGNOFF PASS, run r24
-     - SIGNOFF PASS, run r24
+     - SIGNOFF PASS, run r25
+     - SIGNOFF PASS, run r25
    * - top sign-off
-     - SIGNOFF PASS, run r24
-     - SIGNOFF PASS, run r24
+     - SIGNOFF PASS, run r25
+     - SIGNOFF PASS, run r25
 
 Software written for either revision runs on both, because the threshold resets to 15.
 
 Pending items
 =============
 
-The table lists the open items of the pending list (signoff/pending) of the commit that this
-guide ships with. Read that list in the commit that you take, since items close and new ones may
-open. A miss is a target that the design does not meet yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 8 40 26
-
-   * - item
-     - kind
-     - what is open
-     - what stands in
-   * - ``eco-arcs``
-     - miss
-     - the ECO lane's ``rst_core_n`` hold constraint at SS is 4.07 ps more demanding than the base
-       lane's, where the project allows 1 ps for arcs that the ECO does not touch (run r24)
-     - the ECO top is timed with the ECO lane's own views
-   * - ``clock_tree_SS_func_top_slew``, ``clock_tree_SS_shift_top_slew``
-     - miss
-     - five pins of the top's register tree reach 92.0 ps of clock-path slew at SS, against the
-       design plan's 85 ps (run r24)
-     - sign-off's clocks and electrical items pass
-   * - ``igr_top_route_setup``, ``igr_top_final_setup``
-     - flow figure
-     - the flow's extraction reads -0.8 ps of setup at SS on ``trig_in`` (run r24)
-     - sign-off reads +2.0 ps on the same path
+The pending list (signoff/pending) of the commit that this guide ships with is empty, so every
+target of the sign-off configurations and of the project's checks is met on the layouts of run
+r25. Read that list in the commit that you take, since items may open.
 
 Flat timing of the whole block (the top with the four lanes as netlists, on sign-off's
-parasitics) passes at SS and FF in both modes in run r24: +2.0 ps of setup at SS and +7.8 ps of
-hold at FF, both on ``trig_in``, with the port budgets counted from the reference registers that
-sign-off's run of the top chose.
+parasitics) passes at SS and FF in both modes in run r25: +6.6 ps of setup at SS, into lane 3 from
+``rx_data[126]``, and +6.3 ps of hold at FF, with the port budgets counted from the reference
+registers that sign-off's run of the top chose.
 
-The layouts of run r24 carry the lock and reset crossing repairs made after release 1.0 (commit
-aa98271), whose layouts and views they replace. ``make handoff`` has not been run on them, so
-the hand-off figures of doc/handoff.rst are those of the release layouts.
+The layouts of run r25 carry the lock and reset crossing repairs made after release 1.0 (commit
+aa98271), whose layouts and views they replace. ``make handoff`` wrote their views at commit 72a93cd
+(run r25), and doc/handoff.rst gives the figures of those views.
 
 No chip-level timing of the trigger link or of the PHY boundary has been run with these views.

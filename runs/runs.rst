@@ -345,6 +345,16 @@ Runs
      - 0 router markers
      - 74,191 and 39,052 synthesized
      - 13,421 um2 lane, 7,670 um2 top
+   * - r25
+     - top rebuilt for clock-path slew and stage setup, ECO lane edited again, lane as r24
+     - one ``make signoff`` of all four configurations, SIGNOFF PASS, and ``make handoff``
+     - +5.7 ps lane, +2.4 ps ECO lane, +7.6 ps top and ECO top (sign-off)
+     - 0
+     - +7.5 ps lane, +6.8 ps ECO lane, +6.2 ps top and ECO top (sign-off)
+     - 142 top gcell edges after global routing, cleared by detailed routing
+     - 0 router markers
+     - 74,191 and 39,052 synthesized
+     - 13,421 um2 lane, 7,629 um2 top
 
 Up to r03, slack is at the slow corner with placement wires and ideal clocks. From r04 on, slack
 is the worst over SS and FF and both modes, by sign-off where it says so. Overflow is that of
